@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work started, from the requirements and the plan alone.
+Every finding below comes with the case that fails, and every serious finding names the test or run that covers it.
+Test names are runs of the top-level testbench ``ltm_top_tb``, and run names are stages of the flow or of sign-off.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR1
+     - The grid port had a ready signal and one register stage in each direction, so the engine saw ``grid_rd_ready`` one cycle late. A window refill at a column crossing dropped ready while a read was already in the register, and that read was neither served nor held. The engine then hung on its 768th read or paired live word 41 with staging word 40.
+     - serious
+     - The read port has no ready. The partition puts every read in a queue of 8, window refills go first, and the engine keeps at most 8 reads outstanding by counting ``grid_rd_data_valid`` pulses.
+     - ``dr1_reads``: a blend during active video at the smallest cell width (``step_x`` = 4096), checked word by word
+   * - DR2
+     - Grid A for a pipe was committed at cycle 3,000 with its swap due at the end of frame at 5,000. Grid B for the same pipe started blending at 3,900 into the same idle bank, so the swap made live a bank holding part of B and the rest of A.
+     - serious
+     - The engine keeps a committed flag per pipe, cleared when that pipe's live bank changes, and holds the next grid for that pipe in staging. Disabling the pipe drops the pending commit and the flag.
+     - ``dr2_two_grids``: two grids for one pipe within one frame, and a commit in the same cycle as a pixel with ``eof``
+   * - DR3
+     - The swap happened only at end of frame, so a commit that arrived in vertical blanking waited a whole frame.
+     - serious
+     - Line 0 of the committed bank is preloaded into the spare window slots, at once when the commit arrives in blanking, and the swap happens in blanking when the preload completes.
+     - ``dr3_blanking``: a commit in blanking is used by the next frame, and one in the order-free window before ``sof`` is used in that frame or the next, never half
+   * - DR4
+     - After reset the live bank holds whatever the memories hold, so the first frames were mapped with arbitrary gains.
+     - serious
+     - A grid-valid flag per partition gives a gain of 0 while clear, and the first grid of a pipe is written as received.
+     - ``reset_core``, gate-level runs started from random and from all-ones memory contents, and the four-state reset simulation
+   * - DR5
+     - A fabric reset cleared a flit and a credit in the crossing-bus stages while the bus owner was not reset, so credits were lost for good.
+     - serious
+     - No crossing-bus stage is reset.
+     - ``reset_fabric``: fabric reset alone during crossing-bus traffic, with the credit count checked afterwards
+   * - DR6
+     - Configuration written one register at a time tore within a frame (a new ``step_x`` with an old ``step_y``) or within a blend (a mix of old and new knots).
+     - serious
+     - Geometry goes to a staging set with an apply bit per pipe, sampled by the partition at start of frame. The engine copies the curves at blend start.
+     - ``dr6_config``: register writes spread across a frame start and across a blend
+   * - DR7
+     - With all grid pin groups at the west end and the engine at the east, the spine wires over the staging memories needed about 100% of the west-east tracks.
+     - serious
+     - The west column is mirrored so the four grid pin groups meet the engine at the centre line. The staging memories are arranged so that no memory's nets cross another memory, and the floorplan keeps a table of wires against tracks along the spine.
+     - Global route of the top with no overflow in the spine (not run yet)
+   * - DR8
+     - The IR-drop split gave 1.0% to the partition and 2.0% to the top, while the kit's figures give about 0.2% in a partition and 2.7% at the top fed at one point per bump.
+     - serious
+     - The split is 0.5% in the partition and 2.5% at the top. The top is fed at source points on the M9 straps under a 16 um pad at each bump, 50 um apart per rail.
+     - ``ir`` check at both levels (not run yet)
+   * - DR9
+     - A pixel input net crossing an upper partition on M7 is about 124 um long with no cell on it, and its far-end transition is about 85 ps against the 80 ps limit.
+     - serious
+     - Row strips about 6 um high along the north and south die edges hold the port buffers, and repeaters stand in the spine.
+     - ``electrical`` check at the top (not run yet)
+   * - DR10
+     - The memory derate left out aging (1.10 late at SS instead of 1.15).
+     - minor
+     - The automotive set-up applies 1.15 late to the memories at SS.
+     - End-of-life timing record of each level
+   * - DR11
+     - A core sized to 54% at first synthesis reads 55 to 58% at sign-off, because cell area grows from the scan netlist to routing.
+     - minor
+     - The core is sized from the synthesized area with scan flops times 1.2, and utilization is checked at placement and at sign-off.
+     - The project's utilization script on the placed and the final layouts
+   * - DR12
+     - The kit's memory model ORs the write data into the stored word, so a second grid written over a first reads wrong in simulation.
+     - minor
+     - The project's own full-word model (``tb/fakeram_256x128.sv``) is the macro's model at both levels.
+     - ``workload`` and ``golden``: a second grid written over a first in staging and in a bank
+
+Second review
+-------------
+
+The second review went through mode changes and long runs.
+Each case is settled where the specification already gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 35 12 20
+
+   * - Id
+     - Failing case
+     - Specification
+     - Outcome
+     - Test
+   * - R1
+     - The engine and the partition act on a pipe's enable at different times, so a grid can land in a bank of a pipe that has already been disabled, or the reverse.
+     - ``cfg_enable`` acts at once and passes through the same port register as the grid writes and the commit. The pixels of the current frame keep their gain. The blend of a disabled pipe is abandoned without a commit, and a grid for a disabled pipe is discarded (Bank swap and grid validity, Order of grids).
+     - settled
+     - ``enable_order``
+   * - R2
+     - One grid that arrives late makes every later grid a frame late on all pipes, because the swap of each waits for an end of frame.
+     - The swap happens in vertical blanking as soon as the preload completes, and an abandoned preload starts again at the next end of frame (Swap).
+     - settled
+     - ``late_grid``
+   * - R3
+     - The recursive blend rounds a small step to zero, so a field stops short of the new value and the gain keeps a permanent error.
+     - A non-zero weight moves each of the three fields by at least one LSB towards the new value when they differ (Blend).
+     - settled
+     - ``golden``
+   * - R4
+     - A blend that starts while software is rewriting the knots uses a half-updated curve.
+     - The engine copies the curves at blend start only when the curve apply bit is set, then clears it, and software must not write knots while the bit is set (Curves).
+     - settled
+     - ``dr6_config``
+   * - R5
+     - A fabric reset alone during an AHB write can change the request bundle while the core domain samples it, and corrupt a core register.
+     - ``ahb_hreadyout`` is low after a fabric reset until the request and acknowledge have cleared, and a write in flight completes intact or not at all (interface, Resets). The specification does not say that the bundle registers have no reset, which is left to the RTL.
+     - settled at the ports
+     - ``reset_fabric``
+
+The stream framing errors of the interface are covered by ``stream_errors``.
