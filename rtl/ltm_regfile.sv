@@ -1,0 +1,289 @@
+module ltm_regfile (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // access from the fabric domain
+  input  logic          access_request,
+  input  logic [9:0]    access_address,
+  input  logic [15:0]   access_write_data,
+  input  logic          access_write,
+  output logic          access_acknowledge,
+  output logic [31:0]   access_read_data,
+  output logic          core_alive,
+
+  // status and events
+  input  logic [3:0]    grid_valid,
+  input  logic [3:0]    grid_live_bank,
+  input  logic [3:0]    committed,
+  input  logic          staging_full,
+  input  logic          blend_busy,
+  input  logic [3:0]    swap,
+  input  logic          stream_error,
+  input  logic          grid_dropped,
+  input  logic          commit_valid,
+  input  logic [1:0]    commit_pipe,
+  input  logic [7:0]    commit_frame,
+
+  // configuration
+  output logic [3:0]    pipe_enable,
+  output logic [63:0]   cfg_step_x,
+  output logic [63:0]   cfg_step_y,
+  output logic [47:0]   cfg_lum_offset,
+  output logic [31:0]   cfg_lum_scale,
+  output logic [152:0]  motion_knots,
+  output logic [152:0]  luma_knots,
+  output logic          curve_apply,
+  input  logic          curve_apply_clear,
+  output logic          irq_core
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4C544D31;
+  localparam int KNOTS = 17;
+
+  // word addresses
+  localparam logic [9:0] ADDRESS_ID = 10'h000;
+  localparam logic [9:0] ADDRESS_CTRL = 10'h001;
+  localparam logic [9:0] ADDRESS_APPLY = 10'h002;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h003;
+  localparam logic [9:0] ADDRESS_IRQ_STATUS = 10'h004;
+  localparam logic [9:0] ADDRESS_IRQ_ENABLE = 10'h005;
+  localparam logic [9:0] ADDRESS_FRAME = 10'h006;
+
+  // request handshake
+  logic        request_sync;
+  logic        armed;
+  logic        access_go;
+  logic        access_take;
+  logic [9:0]  address;
+  logic [15:0] write_data;
+  logic        write;
+  logic [3:0]  alive_count;
+
+  ltm_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (clk),
+    .d   (access_request),
+    .q   (request_sync)
+  );
+
+  // a request is taken only after the request line has been seen low since reset, and only once the
+  // alive flag is up, by which time the fabric has seen the reset and withdrawn any request it had raised
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      access_go <= 1'b0;
+      access_acknowledge <= 1'b0;
+    end else begin
+      access_go <= 1'b0;
+      if (access_go) begin
+        access_acknowledge <= 1'b1;
+      end else if (!request_sync) begin
+        access_acknowledge <= 1'b0;
+        armed <= 1'b1;
+      end else if (access_take) begin
+        access_go <= 1'b1;
+        armed <= 1'b0;
+      end
+    end
+  end
+
+  assign access_take = request_sync && armed && core_alive && !access_acknowledge && !access_go;
+
+  always_ff @(posedge clk) begin
+    if (access_take) begin
+      address <= access_address;
+      write_data <= access_write_data;
+      write <= access_write;
+    end
+  end
+
+  // the alive flag rises 16 cycles after reset, so that even the shortest core reset is seen through the
+  // fabric synchronizer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alive_count <= '0;
+      core_alive <= 1'b0;
+    end else begin
+      if (alive_count != 4'hF) begin
+        alive_count <= alive_count + 1'b1;
+      end
+      core_alive <= alive_count == 4'hF;
+    end
+  end
+
+  // decode
+  logic       write_go;
+  logic       set_hit;
+  logic [1:0] set_pipe;
+  logic [1:0] set_field;
+  logic       motion_hit;
+  logic       luma_hit;
+  logic [4:0] knot_index;
+
+  assign write_go = access_go && write;
+  assign set_hit = address[9:4] == 6'h01;
+  assign set_pipe = address[3:2];
+  assign set_field = address[1:0];
+  assign knot_index = address[4:0];
+  assign motion_hit = (address[9:5] == 5'h02) && (knot_index < 5'(KNOTS));
+  assign luma_hit = (address[9:5] == 5'h03) && (knot_index < 5'(KNOTS));
+
+  // control, apply and interrupts
+  logic [3:0]  pipe_apply;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
+  logic [5:0]  irq_set;
+  logic [5:0]  irq_clear;
+  logic [31:0] frame;
+
+  assign irq_set = {grid_dropped, stream_error, swap};
+  assign irq_clear = (write_go && (address == ADDRESS_IRQ_STATUS)) ? write_data[5:0] : 6'h00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_enable <= '0;
+      pipe_apply <= '0;
+      curve_apply <= 1'b0;
+      irq_status <= '0;
+      irq_enable <= '0;
+      irq_core <= 1'b0;
+      frame <= '0;
+    end else begin
+      pipe_apply <= '0;
+      if (write_go && (address == ADDRESS_CTRL)) begin
+        pipe_enable <= write_data[3:0];
+      end
+      if (write_go && (address == ADDRESS_APPLY)) begin
+        pipe_apply <= write_data[3:0];
+      end
+      if (write_go && (address == ADDRESS_APPLY) && write_data[4]) begin
+        curve_apply <= 1'b1;
+      end else if (curve_apply_clear) begin
+        curve_apply <= 1'b0;
+      end
+      if (write_go && (address == ADDRESS_IRQ_ENABLE)) begin
+        irq_enable <= write_data[5:0];
+      end
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      irq_core <= |(irq_status & irq_enable);
+      if (commit_valid) begin
+        frame[8*commit_pipe +: 8] <= commit_frame;
+      end
+    end
+  end
+
+  // staging sets, written rarely, so on a gated clock
+  logic        set_clk;
+  logic [15:0] step_x [4];
+  logic [15:0] step_y [4];
+  logic [11:0] lum_offset [4];
+  logic [7:0]  lum_scale [4];
+
+  ltm_clock_gate u_set_clock_gate (
+    .clk       (clk),
+    .enable    ((write_go && set_hit) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n) begin
+        step_x[p] <= '0;
+        step_y[p] <= '0;
+        lum_offset[p] <= '0;
+        lum_scale[p] <= '0;
+      end else if (write_go && set_hit && (set_pipe == 2'(p))) begin
+        case (set_field)
+          2'd0: step_x[p] <= write_data[15:0];
+          2'd1: step_y[p] <= write_data[15:0];
+          2'd2: lum_offset[p] <= write_data[11:0];
+          default: lum_scale[p] <= write_data[7:0];
+        endcase
+      end
+    end
+  end
+
+  // pipe configuration, copied from the staging set by an apply bit
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!rst_n) begin
+        cfg_step_x[16*p +: 16] <= '0;
+        cfg_step_y[16*p +: 16] <= '0;
+        cfg_lum_offset[12*p +: 12] <= '0;
+        cfg_lum_scale[8*p +: 8] <= '0;
+      end else if (pipe_apply[p]) begin
+        cfg_step_x[16*p +: 16] <= step_x[p];
+        cfg_step_y[16*p +: 16] <= step_y[p];
+        cfg_lum_offset[12*p +: 12] <= lum_offset[p];
+        cfg_lum_scale[8*p +: 8] <= lum_scale[p];
+      end
+    end
+  end
+
+  // curve knots, also on a gated clock
+  logic knot_clk;
+
+  ltm_clock_gate u_knot_clock_gate (
+    .clk       (clk),
+    .enable    ((write_go && (motion_hit || luma_hit)) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (knot_clk)
+  );
+
+  always_ff @(posedge knot_clk) begin
+    for (int k = 0; k < KNOTS; k++) begin
+      if (!rst_n) begin
+        motion_knots[9*k +: 9] <= 9'd256;
+        luma_knots[9*k +: 9] <= 9'd256;
+      end else if (write_go && (knot_index == 5'(k))) begin
+        if (motion_hit) begin
+          motion_knots[9*k +: 9] <= write_data[8:0];
+        end
+        if (luma_hit) begin
+          luma_knots[9*k +: 9] <= write_data[8:0];
+        end
+      end
+    end
+  end
+
+  // read
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (address)
+      ADDRESS_ID: read_value = ID_VALUE;
+      ADDRESS_CTRL: read_value = {28'h0, pipe_enable};
+      ADDRESS_APPLY: read_value = {27'h0, curve_apply, 4'h0};
+      ADDRESS_STATUS: read_value = {18'h0, blend_busy, staging_full, committed, grid_live_bank, grid_valid};
+      ADDRESS_IRQ_STATUS: read_value = {26'h0, irq_status};
+      ADDRESS_IRQ_ENABLE: read_value = {26'h0, irq_enable};
+      ADDRESS_FRAME: read_value = frame;
+      default: read_value = '0;
+    endcase
+    if (set_hit) begin
+      case (set_field)
+        2'd0: read_value = {16'h0, step_x[set_pipe]};
+        2'd1: read_value = {16'h0, step_y[set_pipe]};
+        2'd2: read_value = {20'h0, lum_offset[set_pipe]};
+        default: read_value = {24'h0, lum_scale[set_pipe]};
+      endcase
+    end
+    if (motion_hit) begin
+      read_value = {23'h0, motion_knots[9*knot_index +: 9]};
+    end
+    if (luma_hit) begin
+      read_value = {23'h0, luma_knots[9*knot_index +: 9]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_go) begin
+      access_read_data <= write ? 32'h0 : read_value;
+    end
+  end
+
+endmodule
