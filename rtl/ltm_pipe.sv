@@ -166,7 +166,7 @@ module ltm_pipe
     .cfg_enable         (cfg_enable),
     .grid_live_bank     (grid_live_bank),
     .grid_valid         (grid_valid),
-    .frame_start        (pix_in_valid && pix_in_sof),
+    .frame_start        (input_valid && input_flags[0]),
     .in_frame           (in_frame),
     .pipe_busy          (input_valid || stage_valid[WINDOW_STAGE:2] != '0),
     .line_end           (line_end),

@@ -168,8 +168,10 @@ module ltm_regfile (
       end
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       irq_core <= |(irq_status & irq_enable);
-      if (commit_valid) begin
-        frame[8*commit_pipe +: 8] <= commit_frame;
+      for (int p = 0; p < 4; p++) begin
+        if (commit_valid && (commit_pipe == 2'(p))) begin
+          frame[8*p +: 8] <= commit_frame;
+        end
       end
     end
   end
