@@ -21,22 +21,22 @@ First review
      - The grid port had a ready signal and one register stage in each direction, so the engine saw ``grid_rd_ready`` one cycle late. A window refill at a column crossing dropped ready while a read was already in the register, and that read was neither served nor held. The engine then hung on its 768th read or paired live word 41 with staging word 40.
      - serious
      - The read port has no ready. The partition puts every read in a queue of 8, window refills go first, and the engine keeps at most 8 reads outstanding by counting ``grid_rd_data_valid`` pulses.
-     - ``dr1_reads``: a blend during active video at the smallest cell width (``step_x`` = 4096), checked word by word
+     - ``blend_in_video``: a blend during active video at the smallest cell width (``step_x`` = 4096), checked word by word
    * - DR2
      - Grid A for a pipe was committed at cycle 3,000 with its swap due at the end of frame at 5,000. Grid B for the same pipe started blending at 3,900 into the same idle bank, so the swap made live a bank holding part of B and the rest of A.
      - serious
      - The engine keeps a committed flag per pipe, cleared when that pipe's live bank changes, and holds the next grid for that pipe in staging. Disabling the pipe drops the pending commit and the flag.
-     - ``dr2_two_grids``: two grids for one pipe within one frame, and a commit in the same cycle as a pixel with ``eof``
+     - ``commit_timing``: two grids for one pipe within one frame, and a commit in the same cycle as a pixel with ``eof``
    * - DR3
      - The swap happened only at end of frame, so a commit that arrived in vertical blanking waited a whole frame.
      - serious
      - Line 0 of the committed bank is preloaded into the spare window slots, at once when the commit arrives in blanking, and the swap happens in blanking when the preload completes.
-     - ``dr3_blanking``: a commit in blanking is used by the next frame, and one in the order-free window before ``sof`` is used in that frame or the next, never half
+     - ``commit_timing``: a commit in blanking is used by the next frame, and one in the order-free window before ``sof`` is used in that frame or the next, never half
    * - DR4
      - After reset the live bank holds whatever the memories hold, so the first frames were mapped with arbitrary gains.
      - serious
      - A grid-valid flag per partition gives a gain of 0 while clear, and the first grid of a pipe is written as received.
-     - ``reset_core``, gate-level runs started from random and from all-ones memory contents, and the four-state reset simulation
+     - ``reset_core`` and ``grid_overwrite`` (gain 0 before the first swap); the gate-level runs from random and all-ones starts and the four-state reset simulation are not run yet
    * - DR5
      - A fabric reset cleared a flit and a credit in the crossing-bus stages while the bus owner was not reset, so credits were lost for good.
      - serious
@@ -46,7 +46,7 @@ First review
      - Configuration written one register at a time tore within a frame (a new ``step_x`` with an old ``step_y``) or within a blend (a mix of old and new knots).
      - serious
      - Geometry goes to a staging set with an apply bit per pipe, sampled by the partition at start of frame. The engine copies the curves at blend start.
-     - ``dr6_config``: register writes spread across a frame start and across a blend
+     - ``register_order``: register writes spread across a frame start and across a blend
    * - DR7
      - With all grid pin groups at the west end and the engine at the east, the spine wires over the staging memories needed about 100% of the west-east tracks.
      - serious
@@ -97,26 +97,26 @@ Each case is settled where the specification already gives the outcome.
      - The engine and the partition act on a pipe's enable at different times, so a grid can land in a bank of a pipe that has already been disabled, or the reverse.
      - ``cfg_enable`` acts at once and passes through the same port register as the grid writes and the commit. The pixels of the current frame keep their gain. The blend of a disabled pipe is abandoned without a commit, and a grid for a disabled pipe is discarded (Bank swap and grid validity, Order of grids).
      - settled
-     - ``enable_order``
+     - ``enable``: disable with a commit pending and video stopped, re-enable and restart video halfway through a new first grid
    * - R2
      - One grid that arrives late makes every later grid a frame late on all pipes, because the swap of each waits for an end of frame.
      - The swap happens in vertical blanking as soon as the preload completes, and an abandoned preload starts again at the next end of frame (Swap).
      - settled
-     - ``late_grid``
+     - ``enable``: a late grid followed by an on-time grid, with another pipe's grid queued behind it
    * - R3
      - The recursive blend rounds a small step to zero, so a field stops short of the new value and the gain keeps a permanent error.
      - A non-zero weight moves each of the three fields by at least one LSB towards the new value when they differ (Blend).
      - settled
-     - ``golden``
+     - ``blend_step``: weight 1/32 from 0 towards 15 and -15 reaches the new value; ``golden`` counts the rule in every field
    * - R4
      - A blend that starts while software is rewriting the knots uses a half-updated curve.
      - The engine copies the curves at blend start only when the curve apply bit is set, then clears it, and software must not write knots while the bit is set (Curves).
      - settled
-     - ``dr6_config``
+     - ``register_order``: knots written around a blend start with and without the apply bit
    * - R5
      - A fabric reset alone during an AHB write can change the request bundle while the core domain samples it, and corrupt a core register.
-     - ``ahb_hreadyout`` is low after a fabric reset until the request and acknowledge have cleared, and a write in flight completes intact or not at all (interface, Resets). The specification does not say that the bundle registers have no reset, which is left to the RTL.
-     - settled at the ports
-     - ``reset_fabric``
+     - ``ahb_hreadyout`` is low after a fabric reset until the request and acknowledge have cleared, and a write in flight completes intact or not at all (interface, Resets). The bundle registers have no reset, and the core side takes a request only after it has seen it low (Clocks, resets and modes).
+     - settled
+     - ``reset_fabric``: eight fabric resets hitting a write at different points of the handshake, every register read back
 
-The stream framing errors of the interface are covered by ``stream_errors``.
+The stream framing errors of the interface are covered by ``framing``.
