@@ -29,3 +29,35 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, asserted at once and released through the reset synchronizer"
+
+# port budgets derived from the top's, in Partition port budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["pix_in_*", "scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = ["pix_out_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = ["grid_wr_*", "grid_rd_valid", "grid_rd_addr*", "grid_commit", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["grid_rd_data*", "grid_live_bank", "grid_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
