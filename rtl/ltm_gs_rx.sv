@@ -24,6 +24,7 @@ module ltm_gs_rx (
   logic       open;
   logic       skip;
   logic [9:0] count;
+  logic [9:0] count_next;
   logic       complete_pending;
   logic       beat;
   logic       data_beat;
@@ -33,15 +34,17 @@ module ltm_gs_rx (
   assign gs_ready = !busy && rst_n;
   assign beat = gs_valid && gs_ready;
   assign data_beat = beat && !gs_first && open;
-  assign final_beat = count == LAST_INDEX;
 
-  // framing
+  // framing; the increment and the last-word compare come from registers, so the port
+  // signals only select, to fit the 470 ps input budget
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       open <= 1'b0;
       skip <= 1'b0;
       count <= '0;
+      count_next <= 10'd1;
+      final_beat <= 1'b0;
       complete_pending <= 1'b0;
       stream_error <= 1'b0;
     end else begin
@@ -55,6 +58,8 @@ module ltm_gs_rx (
         open <= !gs_last;
         skip <= 1'b0;
         count <= '0;
+        count_next <= 10'd1;
+        final_beat <= 1'b0;
       end else if (data_beat) begin
         if (gs_last && final_beat) begin
           open <= 1'b0;
@@ -66,7 +71,9 @@ module ltm_gs_rx (
           open <= 1'b0;
           skip <= final_beat;
         end else begin
-          count <= count + 1'b1;
+          count <= count_next;
+          count_next <= count_next + 1'b1;
+          final_beat <= count_next == LAST_INDEX;
         end
       end else if (beat && !skip) begin
         stream_error <= 1'b1;
