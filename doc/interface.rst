@@ -295,7 +295,7 @@ A grid is one header beat with ``gs_first`` set and 768 data beats, the last wit
 
 ``gs_ready`` is registered.
 It is low while the core domain is in reset, and from the accepted last beat of a complete grid until staging is freed.
-A complete grid for a disabled pipe is discarded, frees staging at once, and sets the grid-dropped interrupt.
+A complete grid for a disabled pipe is discarded, frees staging at once, and sets the grid-dropped interrupt. An abandoned blend sets no interrupt.
 
 AHB-Lite slave
 --------------

@@ -193,8 +193,9 @@ The delay of a read is free, and the testbench must not depend on it.
 Blend engine
 ------------
 
-The engine handles one grid at a time and ``BLEND_LANES`` entries per cycle (package ``ltm_pkg``, 2 as built, 1 to 4 accepted).
-A grid takes 768 x 4 / ``BLEND_LANES`` cycles of blending plus the pipeline fill: 1,536 cycles at two lanes.
+The engine handles one grid at a time and ``BLEND_LANES`` entries per cycle (package ``ltm_pkg``, 1 as built, 1 to 4 accepted).
+A grid takes 768 x 4 / ``BLEND_LANES`` cycles of blending plus a pipeline fill of at most 64 cycles: 3,072 cycles at one lane and 1,536 at two.
+The commit reaches the partition at most 16 cycles after ``gs_ready`` returns.
 
 Weight
 ~~~~~~
@@ -237,6 +238,7 @@ It is set by the commit and cleared when that pipe's ``grid_live_bank`` changes,
 A grid whose pipe has its committed flag set waits in staging, so a blend never overwrites a committed grid.
 A grid for a disabled pipe is discarded when it completes, and the blend of a pipe that is disabled is abandoned without a commit.
 Staging is freed when a blend ends or a grid is discarded.
+An abandoned blend does not set the grid-dropped interrupt, which only a complete grid discarded for a disabled pipe sets.
 
 Clocks, resets and modes
 ------------------------

@@ -1,7 +1,7 @@
 package ltm_pkg;
 
   // blend engine entries per cycle, accepted range 1 to 4
-  localparam int BLEND_LANES = 2;
+  localparam int BLEND_LANES = 1;
 
   // pipes and grid geometry
   localparam int PIPES = 4;

@@ -9,6 +9,9 @@ module ltm_top_tb;
   localparam int BLEND_CYCLES = 768 * 4 / LANES;
   localparam int LATENCY = 19;
 
+  // core cycles of one grid through the stream and the engine, with room for the blend pipeline fill
+  localparam int GRID_CYCLES = 769 + BLEND_CYCLES + 100;
+
   // the commit is taken to reach the partition at most this many cycles after gs_ready returns
   localparam int COMMIT_SLACK = 16;
 
@@ -2324,14 +2327,17 @@ module ltm_top_tb;
     int frames;
     int grid_update;
     int ready_return;
+    int lines;
     longint start_cycle;
     realtime t_last;
     int gid;
 
+    // a frame of 272-cycle lines lasts as long as four grids take through the stream and the engine
+    lines = (4 * GRID_CYCLES + 271) / 272;
     reset_all();
     set_curves(knots_motion_default, knots_luma_default, 1'b1);
     for (int p = 0; p < PIPES; p++) begin
-      pipe_setup(p, 256, 36, 768, 17);
+      pipe_setup(p, 256, lines, 768, 17);
     end
     pipes_apply(4'hf);
     set_enable(4'hf);
@@ -2347,8 +2353,8 @@ module ltm_top_tb;
     frames = 3;
     start_cycle = core_cycle;
     for (int p = 0; p < PIPES; p++) begin
-      gen_sof_at[p] = start_cycle + 2464 * p;
-      video_start(p, 256, 36, 16, 64, frames);
+      gen_sof_at[p] = start_cycle + (272 * lines + 64) / 4 * p;
+      video_start(p, 256, lines, 16, 64, frames);
     end
     background_stop = 1'b0;
     fork
@@ -2790,6 +2796,7 @@ module ltm_top_tb;
   task automatic test_commit_timing();
     int e_first;
     int calibration;
+    int lines;
     longint start;
     longint eof_cycle;
     longint header_at;
@@ -2818,13 +2825,15 @@ module ltm_top_tb;
     expect_frame_epoch(0, 2, e_first, "first of two grids");
     expect_frame_epoch(0, 1, e_first + 1, "second of two grids");
 
-    // commits around the end of frame: calibrate the blend time under the same video, then sweep
+    // commits around the end of frame: calibrate the blend time under the same video, then sweep;
+    // the frame holds a grid sent 300 cycles after its start and its blend
+    lines = (300 + GRID_CYCLES) / 257 + 2;
     calibration = 0;
     for (int pass = -1; pass <= 5; pass++) begin
       start = core_cycle + 100;
       gen_sof_at[0] = start;
-      video_start(0, 241, 12, 16, 64, 1);
-      eof_cycle = start + 11 * 257 + 240;
+      video_start(0, 241, lines, 16, 64, 1);
+      eof_cycle = start + (lines - 1) * 257 + 240;
       if (pass < 0) begin
         header_at = start + 300;
       end else begin
@@ -3033,6 +3042,8 @@ module ltm_top_tb;
 
   task automatic test_enable();
     int e_live;
+    int lines;
+    int period;
     longint late_last;
     longint start0;
     int id;
@@ -3068,18 +3079,26 @@ module ltm_top_tb;
     frames(4'h1, 241, 6);
     expect_frame_epoch(0, 1, last_epoch(0), "first grid after re-enable");
 
-    // disable during a blend: abandoned without commit, staging freed, the pipe falls back to gain 0
+    // disable during a blend, with window fetches holding back its reads: abandoned without commit,
+    // staging freed, no grid dropped, and the pipe falls back to gain 0
+    reg_write(12'h010, 32'h20);
+    gen_sof_at[2] = core_cycle;
+    video_start(2, 241, 12, 16, 64, 1);
     grid_send(2, grid_random(-640, 639), 8'hb3, random_motion(), random_motion());
     grid_wait_sent();
     wait_cycle(rx_last_complete + 600);
     set_enable(4'hb);
     grid_wait_idle();
+    video_wait(4'h4);
     fabric_wait(20);
     status_expect(32'h0000_3404, 32'h0000_0000, "after a blend was abandoned");
     begin
       logic [31:0] data;
       reg_read(12'h018, data);
       if (data[23:16] !== 8'd2) fail($sformatf("FRAME of pipe 2 is %h after an abandoned blend, expected 02", data[23:16]));
+      reg_read(12'h010, data);
+      if (data[5] !== 1'b0) fail("grid-dropped interrupt set by an abandoned blend");
+      irq_event(5, 0);
     end
     set_enable(4'hf);
     frames(4'h4, 241, 4);
@@ -3089,6 +3108,11 @@ module ltm_top_tb;
     core_wait(64);
     frames(4'h4, 241, 4);
     expect_frame_epoch(2, 1, last_epoch(2), "first grid after an abandoned blend");
+    grid_send(2, grid_random(-640, 639), 8'hb5, random_motion(), random_motion());
+    grid_wait_idle();
+    core_wait(64);
+    frames(4'h4, 241, 4);
+    expect_frame_epoch(2, 1, last_epoch(2), "blend after an abandoned blend");
 
     // a grid completing just as its pipe is enabled for the first time is used or dropped, never stuck
     set_enable(4'h7);
@@ -3113,19 +3137,22 @@ module ltm_top_tb;
     end
     set_enable(4'hf);
 
-    // a late grid on pipe 0 and an on-time grid after it; pipe 1's grid queued behind the late one
+    // a late grid on pipe 0 and an on-time grid after it; pipe 1's grid queued behind the late one;
+    // a frame holds pipe 1's grid and the on-time grid
+    lines = (GRID_CYCLES + 600) / 257 + 1;
+    period = 257 * lines + 48;
     for (int p = 0; p < 2; p++) begin
       gen_sof_at[p] = core_cycle + 100 + 1500 * p;
-      video_start(p, 241, 12, 16, 64, 6);
+      video_start(p, 241, lines, 16, 64, 6);
     end
     start0 = core_cycle + 100;
-    // pipe 0 frames start every 3148 cycles; the late grid commits early in the second frame
-    beat_start_at = start0 + 3148 + 200 - 768 - 1570;
+    // the late grid commits early in the second frame
+    beat_start_at = start0 + period + 200 - 769 - BLEND_CYCLES;
     grid_send(0, grid_random(-640, 639), 8'he1, random_motion(), random_motion());
     grid_send(1, grid_random(-640, 639), 8'he2, random_motion(), random_motion());
     grid_wait_sent();
     late_last = ep_last_beat[0][last_epoch(0)];
-    beat_start_at = start0 + 2 * 3148 + 100;
+    beat_start_at = start0 + 2 * period + 100;
     grid_send(0, grid_random(-640, 639), 8'he3, random_motion(), random_motion());
     while (!(st_rise_count > 0 && ep_commit[1][last_epoch(1)] >= 0)) @(core_tick);
     if (ep_commit[1][last_epoch(1)] - COMMIT_SLACK - late_last > 2 * (BLEND_CYCLES + 100) + 769 + 64) begin
@@ -3145,16 +3172,19 @@ module ltm_top_tb;
     end
   endtask
 
-  // every field moves by at least one LSB
+  // every field moves by at least one LSB; with a weight of 8 + |mean change|, the large gain steps of
+  // two cell columns in four show the mean of every entry through the weight of the next blend
 
   task automatic test_blend_step();
     int motion [17];
     int luma [17];
     int zero;
     int target;
+    int reached;
+    int gain;
     for (int k = 0; k < 17; k++) begin
       motion[k] = 256;
-      luma[k] = 8;
+      luma[k] = (k == 0) ? 8 : 264;
     end
     reset_all();
     set_curves(motion, luma, 1'b1);
@@ -3164,7 +3194,9 @@ module ltm_top_tb;
     zero = grid_constant(32'h0);
     target = grid_alloc();
     for (int i = 0; i < GRID_ENTRIES; i++) begin
-      gmem[target + i] = {((i / 16) % 2 == 0) ? 12'd15 : -12'sd15, 12'd15, 8'd15};
+      gain = ((i / 16) % 4 < 2) ? 15 : 1500;
+      if ((i / 16) % 2 == 1) gain = -gain;
+      gmem[target + i] = {12'(gain), 12'd15, 8'd15};
     end
     grid_send(0, zero, 8'h00, 16'h0, 16'h0);
     grid_wait_idle();
@@ -3175,7 +3207,14 @@ module ltm_top_tb;
       frames(4'h1, 241, 2);
       expect_frame_epoch(0, 1, last_epoch(0), "small step");
     end
-    if (!grid_equal(epoch_content(0, last_epoch(0), 0), target)) fail("testbench: weight 1/32 did not reach the new grid");
+    reached = epoch_content(0, last_epoch(0), 0);
+    for (int i = 0; i < GRID_ENTRIES; i++) begin
+      if (gmem[reached + i][19:0] != gmem[target + i][19:0] ||
+          ((i / 16) % 4 < 2 && gmem[reached + i] != gmem[target + i])) begin
+        fail("testbench: small steps did not reach the new grid");
+        break;
+      end
+    end
   endtask
 
   // grid stream framing errors, disabled pipe, register map and bus protocol
