@@ -294,8 +294,8 @@ A grid is one header beat with ``gs_first`` set and 768 data beats, the last wit
      - grid discarded, stream error, beats dropped until the next ``gs_first``
 
 ``gs_ready`` is registered.
-It is low while the core domain is in reset, and from the accepted last beat of a complete grid until staging is freed.
-A complete grid for a disabled pipe is discarded, frees staging at once, and sets the grid-dropped interrupt. An abandoned blend sets no interrupt.
+It is low while the core domain is in reset, in the cycle after every accepted beat with ``gs_last``, and from the accepted last beat of a complete grid until staging is freed.
+A complete grid for a disabled pipe is discarded, frees staging within 6 cycles of its last beat, and sets the grid-dropped interrupt. An abandoned blend sets no interrupt.
 
 AHB-Lite slave
 --------------

@@ -20,23 +20,53 @@ module ltm_gs_rx (
 
   localparam logic [9:0] LAST_INDEX = 10'(ltm_pkg::GRID_WORDS - 1);
 
-  logic       busy;
-  logic       open;
-  logic       skip;
-  logic [9:0] count;
-  logic [9:0] count_next;
-  logic       complete_pending;
-  logic       beat;
-  logic       data_beat;
-  logic       final_beat;
+  logic         ready;
+  logic         beat;
+  logic         first;
+  logic         last;
+  logic [127:0] data;
+  logic         busy;
+  logic         open;
+  logic         skip;
+  logic [9:0]   count;
+  logic [9:0]   count_next;
+  logic         final_beat;
+  logic         complete_pending;
+  logic         data_beat;
 
   // ready is registered and also held low by the synchronized reset
-  assign gs_ready = !busy && rst_n;
-  assign beat = gs_valid && gs_ready;
-  assign data_beat = beat && !gs_first && open;
+  assign gs_ready = ready && rst_n;
 
-  // framing; the increment and the last-word compare come from registers, so the port
-  // signals only select, to fit the 470 ps input budget
+  // port register; the framing below works on the registered beat, so a port signal
+  // reaches no logic but this register and the ready flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= gs_valid && gs_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first <= gs_first;
+    last <= gs_last;
+    data <= gs_data;
+  end
+
+  // ready drops for one cycle after every accepted last beat, and stays low while a
+  // complete grid waits in staging
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b1;
+    end else begin
+      ready <= !(gs_valid && gs_ready && gs_last) && !(busy && !staging_free)
+               && !(data_beat && last && final_beat);
+    end
+  end
+
+  assign data_beat = beat && !first && open;
+
+  // framing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -53,19 +83,19 @@ module ltm_gs_rx (
       if (staging_free) begin
         busy <= 1'b0;
       end
-      if (beat && gs_first) begin
-        stream_error <= open || gs_last;
-        open <= !gs_last;
+      if (beat && first) begin
+        stream_error <= open || last;
+        open <= !last;
         skip <= 1'b0;
         count <= '0;
         count_next <= 10'd1;
         final_beat <= 1'b0;
       end else if (data_beat) begin
-        if (gs_last && final_beat) begin
+        if (last && final_beat) begin
           open <= 1'b0;
           busy <= 1'b1;
           complete_pending <= 1'b1;
-        end else if (gs_last || final_beat) begin
+        end else if (last || final_beat) begin
           // a short grid, or a long one whose excess beats are dropped up to the next header
           stream_error <= 1'b1;
           open <= 1'b0;
@@ -83,11 +113,11 @@ module ltm_gs_rx (
 
   // header
   always_ff @(posedge clk) begin
-    if (beat && gs_first) begin
-      grid_pipe <= gs_data[1:0];
-      grid_frame <= gs_data[15:8];
-      grid_motion_x <= gs_data[47:32];
-      grid_motion_y <= gs_data[63:48];
+    if (beat && first) begin
+      grid_pipe <= data[1:0];
+      grid_frame <= data[15:8];
+      grid_motion_x <= data[47:32];
+      grid_motion_y <= data[63:48];
     end
   end
 
@@ -102,7 +132,7 @@ module ltm_gs_rx (
 
   always_ff @(posedge clk) begin
     staging_write_index <= count;
-    staging_write_data <= gs_data;
+    staging_write_data <= data;
   end
 
   // full once the last word is in the memory

@@ -1259,10 +1259,13 @@ module ltm_top_tb;
     if (accepted) begin
       beats_accepted++;
       beat_accept_cycle = core_cycle;
+      if (beat_current.last) last_beat_cycle = core_cycle;
       grid_receive(beat_current, gs_data, core_cycle);
       beat_busy = 1'b0;
     end
   endfunction
+
+  longint last_beat_cycle = -10;
 
   function automatic void check_grid_ready();
     if (core_reset_prev && core_in_reset) begin
@@ -1300,13 +1303,14 @@ module ltm_top_tb;
         end
       end
       2: begin
-        if (core_cycle > st_since + 3) begin
+        if (core_cycle > st_since + 6) begin
           st_state = 0;
         end
       end
       default: ;
     endcase
-    if (st_state == 0 && gs_ready !== 1'b1) begin
+    // ready may also drop for the one cycle after any accepted last beat
+    if (st_state == 0 && gs_ready !== 1'b1 && !(gs_ready === 1'b0 && core_cycle == last_beat_cycle + 1)) begin
       fail($sformatf("gs_ready is %b while staging is empty", gs_ready));
     end
   endfunction
