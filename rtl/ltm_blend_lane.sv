@@ -11,8 +11,21 @@ module ltm_blend_lane (
   localparam int CURVE_LATENCY = 3;
 
   // field positions within an entry
-  localparam int FIELD_LSB [FIELDS] = '{20, 8, 0};
-  localparam int FIELD_BITS [FIELDS] = '{ltm_pkg::GAIN_BITS, ltm_pkg::MEAN_BITS, ltm_pkg::CONFIDENCE_BITS};
+  function automatic int field_lsb(int field);
+    case (field)
+      0: return 20;
+      1: return 8;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int field_bits(int field);
+    case (field)
+      0: return ltm_pkg::GAIN_BITS;
+      1: return ltm_pkg::MEAN_BITS;
+      default: return ltm_pkg::CONFIDENCE_BITS;
+    endcase
+  endfunction
 
   logic [11:0] new_field [FIELDS];
   logic [11:0] previous_field [FIELDS];
@@ -60,9 +73,11 @@ module ltm_blend_lane (
     for (int f = 0; f < FIELDS; f++) begin
       new_field[f] = '0;
       previous_field[f] = '0;
-      for (int b = 0; b < FIELD_BITS[f]; b++) begin
-        new_field[f][b] = new_entry[FIELD_LSB[f] + b];
-        previous_field[f][b] = previous_entry[FIELD_LSB[f] + b];
+      for (int b = 0; b < 12; b++) begin
+        if (b < field_bits(f)) begin
+          new_field[f][b] = new_entry[field_lsb(f) + b];
+          previous_field[f][b] = previous_entry[field_lsb(f) + b];
+        end
       end
     end
   end
@@ -192,8 +207,10 @@ module ltm_blend_lane (
       end else begin
         moved = previous_h[f] + step_h[f];
       end
-      for (int b = 0; b < FIELD_BITS[f]; b++) begin
-        result[FIELD_LSB[f] + b] <= moved[b];
+      for (int b = 0; b < 12; b++) begin
+        if (b < field_bits(f)) begin
+          result[field_lsb(f) + b] <= moved[b];
+        end
       end
     end
   end
