@@ -23,7 +23,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "ltm_pipe"
 lef = "build/ltm_pipe/views/ltm_pipe.lef"
 gds = "build/ltm_pipe/6_final.gds"
-lib = { slow = "build/ltm_pipe/views/ltm_pipe_ss.lib", typical = "build/ltm_pipe/views/ltm_pipe_tt.lib", fast = "build/ltm_pipe/views/ltm_pipe_ff.lib" }
+lib = { slow = "build/ltm_pipe/views/ltm_pipe_SS.lib", typical = "build/ltm_pipe/views/ltm_pipe_TT.lib", fast = "build/ltm_pipe/views/ltm_pipe_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
