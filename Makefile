@@ -7,7 +7,7 @@ export NUM_THREADS
 PYTHON ?= python3
 BUILD := build
 
-include $(wildcard flow/*/rules.mk)
+include $(wildcard flow/*/rules.mk scripts/rules.mk)
 
 .PHONY: all ci model-test cases bench bench-pipe bench-top early-pipe early-top \
 	check-floorplan check-floorplan-fails signoff clean
@@ -23,10 +23,10 @@ cases:
 
 # sign-off function checks, each with its own output folder
 bench-pipe:
-	signoff run signoff/ltm_pipe.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_pipe
+	signoff run signoff/ltm_pipe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_pipe
 
 bench-top:
-	signoff run signoff/ltm_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	signoff run signoff/ltm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 
 bench: bench-pipe bench-top
 
@@ -39,7 +39,12 @@ early-top: ltm_top-synth
 
 check-floorplan: ltm_pipe-check
 
-ci: model-test bench ltm_pipe-place check-floorplan early-pipe early-top
+# the floorplan check must fail on a pin moved off the pin edge
+check-floorplan-fails: ltm_pipe-place
+	openroad -python -no_init -no_splash -exit tests/check_floorplan_bad_pin.py \
+	  $(BUILD)/ltm_pipe/3_place.odb $(BUILD)/ltm_pipe/bad_pin.odb
+
+ci: model-test bench ltm_pipe-place check-floorplan check-floorplan-fails early-pipe early-top
 
 clean:
 	rm -rf $(BUILD)/*
