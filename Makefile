@@ -44,7 +44,7 @@ check-floorplan-fails: ltm_pipe-place
 	openroad -python -no_init -no_splash -exit tests/check_floorplan_bad_pin.py \
 	  $(BUILD)/ltm_pipe/3_place.odb $(BUILD)/ltm_pipe/bad_pin.odb
 
-ci: model-test bench ltm_pipe-place check-floorplan check-floorplan-fails early-pipe early-top
+ci: model-test reset-xcheck bench ltm_pipe-place check-floorplan check-floorplan-fails early-pipe early-top
 
 clean:
 	rm -rf $(BUILD)/*
