@@ -9,7 +9,7 @@ BUILD := build
 
 include $(wildcard flow/*/rules.mk scripts/rules.mk)
 
-.PHONY: all ci model-test cases bench bench-pipe bench-top early-pipe early-top \
+.PHONY: pictures all ci model-test cases bench bench-pipe bench-top early-pipe early-top \
 	check-floorplan check-floorplan-fails signoff clean
 
 all: ltm_pipe-place ltm_top-place
@@ -48,3 +48,8 @@ ci: model-test reset-xcheck bench ltm_pipe-place check-floorplan check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*
+
+# layout pictures committed under runs/, made from the flows' own images
+pictures:
+	magick $(BUILD)/ltm_pipe/place.png -resize 640x -colors 32 runs/ltm_pipe/place.png
+	magick $(BUILD)/ltm_top/place.png -resize 640x -colors 64 runs/ltm_top/place.png

@@ -51,7 +51,7 @@ First review
      - With all grid pin groups at the west end and the engine at the east, the spine wires over the staging memories needed about 100% of the west-east tracks.
      - serious
      - The west column is mirrored so the four grid pin groups meet the engine at the centre line. The staging memories are arranged so that no memory's nets cross another memory, and the floorplan keeps a table of wires against tracks along the spine.
-     - Global route of the top with no overflow in the spine (not run yet)
+     - Global route estimate of the top (run top-place-4): total overflow 166 in the spine, not yet zero; the pixel nets crossing the partitions overflow M7 and are open
    * - DR8
      - The IR-drop split gave 1.0% to the partition and 2.0% to the top, while the kit's figures give about 0.2% in a partition and 2.7% at the top fed at one point per bump.
      - serious
@@ -71,7 +71,7 @@ First review
      - A core sized to 54% at first synthesis reads 55 to 58% at sign-off, because cell area grows from the scan netlist to routing.
      - minor
      - The core is sized from the synthesized area with scan flops times 1.2, and utilization is checked at placement and at sign-off.
-     - The project's utilization script on the placed and the final layouts
+     - ``scripts/check_floorplan.py`` on the placed partition (52.3%, run pipe-place-2); the final layout is not built yet
    * - DR12
      - The kit's memory model ORs the write data into the stored word, so a second grid written over a first reads wrong in simulation.
      - minor

@@ -130,11 +130,12 @@ Utilization counts standard cells and memories over the core, as sign-off does.
      -
 
 Cell area grows from the scan netlist to the routed design, so the core is sized from the synthesized area with scan flops, A, as (1.2 x A + 8,427 um2) / 0.54, at 1.6:1, and utilization is checked again at placement and at sign-off.
-A is filled in from the first synthesis run, which has not been made yet.
+The first synthesis (run pipe-place-2 in runs/) gave A = 4,822 um2 with scan flops, so the core is (1.2 x 4,822 + 8,427) / 0.54 = 26,322 um2, drawn as 206.064 x 128.520 um (26,483 um2, 1.60:1) on the row and track grid.
+Placement read 52.3% utilization, and the clock tree 54.2% with its hold buffers.
 
 The six memories stand in a row along the south edge in three facing pairs.
 In each pair the pins face a 20 um channel, bank 0 is the left memory and bank 1 the right, so each channel serves one live and one idle memory of the same index.
-The three pairs take 3 x (2 x 16.72 + 20) = 160.3 um of the 192 um width.
+The three pairs take 3 x (2 x 16.72 + 20) = 160.3 um of the 206 um width.
 The pixel path, the window and the interpolation sit in the strip between the memory tops and the pin edge, about 36 um high less the memory keep-out.
 The grid port pins are grouped at the west end of the pin edge, as seen in R0.
 
@@ -143,7 +144,8 @@ Power uses M1 and M2 rails with M5 and M6 straps, and the supply pins of the blo
 Top floorplan
 -------------
 
-The die is about 404 x 360 um.
+The die is 428.490 x 373.410 um, set by the partition's 208.224 x 130.680 um abstract: two partitions and a 12 um channel across, and two partitions, a 100.17 um spine and two 5.94 um edge strips up.
+The first estimate, from the 192 x 120 um partition core, was about 404 x 360 um.
 The partitions are placed in two rows with their pin edges facing a west-east spine, and the upper row is mirrored.
 
 .. list-table::
@@ -261,4 +263,4 @@ For a pixel input, the partition's input delay is 380 ps plus the delay from the
 For a pixel output, the partition's output delay is 380 ps plus the delay from the partition pin to the top port.
 The ``grid_`` and ``cfg_`` ports meet one register stage at the top in each direction.
 Their input delay in the partition is the clock to output of the top register plus the wire to the pin, and their output delay is the wire to the top register plus its setup.
-These delays are filled in from the top's wire delays after the first top placement, and stand in the partition's constraints.
+The budgets derived from them are in Partition port budgets (doc/partition_budgets.rst): 540 ps on the pixel ports, 150 ps on the register inputs and 100 ps on the register outputs. They rest on estimated wire delays and are still to be checked against the top's routed wires.

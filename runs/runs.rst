@@ -1,0 +1,100 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) with the end-of-life derates, 5% OCV and the specification's uncertainty, on the commit named.
+Placement slack uses ideal clocks and placement parasitics.
+A dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - pipe-place-1
+     - ltm_pipe
+     - global placement
+     - -223.9
+     - -33,379
+     - -
+     - -
+     - -
+     - 5,177
+     - ltm_pipe/place.rst
+   * - pipe-place-2
+     - ltm_pipe
+     - global placement
+     - +69.5
+     - 0
+     - -
+     - -
+     - -
+     - 5,309
+     - ltm_pipe/place.rst
+   * - pipe-stitch-1
+     - ltm_pipe
+     - scan stitching
+     - +29.7
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ltm_pipe/01_scan_stitch.rst
+   * - pipe-stitch-2
+     - ltm_pipe
+     - scan stitching
+     - +69.5
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ltm_pipe/01_scan_stitch.rst
+   * - top-place-1
+     - ltm_top
+     - global placement, two lanes
+     - -72.9
+     - -257
+     - +12.2
+     - -
+     - -
+     - -
+     - ltm_top/place.rst
+   * - top-place-2
+     - ltm_top
+     - global placement, two lanes
+     - -44.9
+     - -136
+     - +12.7
+     - -
+     - -
+     - -
+     - ltm_top/place.rst
+   * - top-place-3
+     - ltm_top
+     - global placement, one lane
+     - -142.9
+     - -445
+     - +21.9
+     - -
+     - -
+     - -
+     - ltm_top/place.rst
+   * - top-place-4
+     - ltm_top
+     - global placement and global route estimate, one lane
+     - +4.0 (placed), -86.2 (global routes)
+     - 0 (placed)
+     - +12.9
+     - 74,000 over the partitions, 166 in the spine
+     - -
+     - 4,131 (synthesis)
+     - ltm_top/place.rst
