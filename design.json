@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/ltm_top/config.mk",
     "sdc": [
-      "constraints/ltm_top_func.sdc",
-      "constraints/ltm_top_shift.sdc"
+      "constraints/ltm_top_func.sdc"
     ]
   },
   "goal": {

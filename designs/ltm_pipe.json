@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/ltm_pipe/config.mk",
     "sdc": [
-      "constraints/ltm_pipe_func.sdc",
-      "constraints/ltm_pipe_shift.sdc"
+      "constraints/ltm_pipe_func.sdc"
     ]
   },
   "goal": {
