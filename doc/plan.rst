@@ -52,8 +52,8 @@ A unit that cannot close its stages is redesigned rather than given another cycl
      - 3
      - leading-one detect and shift, table read, segment multiply-add
    * - bin
-     - 1
-     - offset, scale and clamp
+     - 2
+     - offset and scale as two nibble products, then sum, shift and clamp
    * - corner select
      - 1
      - eight gains from the window registers
@@ -61,8 +61,8 @@ A unit that cannot close its stages is redesigned rather than given another cycl
      - 6
      - three lerp levels (bin, row, column) of two cycles each
    * - exponent
-     - 3
-     - table read, segment multiply-add, shift amount
+     - 2
+     - table read, then segment multiply-add and shift amount
    * - multiply
      - 2
      - three 20 x 16 multipliers

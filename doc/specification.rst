@@ -134,7 +134,7 @@ Latency
 An input pixel in cycle *n* appears at the output in cycle *n* + 19, with its ``sof``, ``eol`` and ``eof`` flags.
 In cycles without an output pixel, ``pix_out_valid`` and the flags are 0 and ``pix_out_rgb`` is 0.
 
-Stage split, 19 cycles: input register 1, luminance 1, log2 3, bin 1, corner select 1, interpolation 6, exponent 3, multiply 2, round and output register 1.
+Stage split, 19 cycles: input register 1, luminance 1, log2 3, bin 2, corner select 1, interpolation 6, exponent 2, multiply 2, round and output register 1.
 
 Bank swap and grid validity
 ---------------------------
