@@ -1,9 +1,20 @@
 source flow/ltm_top/setup.tcl
-read_top_design $build/3_place.odb
+set source 3_place
+if {[info exists ::env(LTM_TOP_ROUTE_SOURCE)]} {
+  set source $::env(LTM_TOP_ROUTE_SOURCE)
+}
+read_top_design $build/$source.odb
 source flow/common/clock_layers.tcl
 clock_trunk_layers {M2 M7} {M6 M7}
+# The router closes the top routing layer over a macro that blocks the layer below it, which left M7 over the
+# partitions without a track for the pixel crossings. M8 joins the range, closed, so that M7 stays open there.
+set_routing_layers -signal M2-M8 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M8 1.0
 set reports $build/reports
+if {[info exists ::env(LTM_TOP_ROUTE_REPORTS)]} {
+  set reports $::env(LTM_TOP_ROUTE_REPORTS)
+}
 
 # The partitions own M2 to M6 over their area. Their abstract's obstructions alone left the router putting the
 # pixel crossings on M3 over them, so those layers are closed there and the crossings take M7.
@@ -63,6 +74,7 @@ close $summary
 # timing and transitions on the global routes
 estimate_parasitics -global_routing
 tee -file $reports/route_estimate_slew.txt -quiet { report_check_types -max_slew -max_capacitance -violators }
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/route_estimate_paths.txt
 set file [open $reports/route_estimate_slew.txt]
 set violations [regexp -all {VIOLATED} [read $file]]
 close $file

@@ -28,7 +28,7 @@ define ltm_top_stage
 endef
 
 .PHONY: ltm_top-synth ltm_top-floorplan ltm_top-tapcell ltm_top-pdn ltm_top-scan ltm_top-place \
-  ltm_top-report ltm_top-route-estimate ltm_top-lanes
+  ltm_top-report ltm_top-route-estimate ltm_top-lanes ltm_top-stitch ltm_top-stitch-route-estimate
 
 ltm_top-synth: $(LTM_TOP_BUILD)/1_synth.v
 ltm_top-floorplan: $(LTM_TOP_BUILD)/2_1_floorplan.odb
@@ -89,3 +89,16 @@ $(LTM_TOP_BUILD)/lanes/%/synth_stat.txt: $(LTM_TOP_RTL_FILES) design.json $(LTM_
 	  $(abspath $(@D))/orfs/$(LTM_TOP_NETLIST) > $(@D)/synth.log 2>&1 \
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	cp $(@D)/orfs/$(LTM_TOP_STAT) $@
+
+# top scan chains 16 to 21 stitched by location
+ltm_top-stitch: $(LTM_TOP_BUILD)/3_stitch.odb
+ltm_top-stitch-route-estimate: $(LTM_TOP_BUILD)/reports/stitch/route_estimate.txt
+
+$(LTM_TOP_BUILD)/3_stitch.odb: $(LTM_TOP_BUILD)/3_place.odb flow/ltm_top/setup.tcl flow/ltm_top/stitch.tcl
+	$(call ltm_top_stage,stitch,3_stitch)
+	cat $(LTM_TOP_BUILD)/reports/stitch_timing.txt
+
+$(LTM_TOP_BUILD)/reports/stitch/route_estimate.txt: $(LTM_TOP_BUILD)/3_stitch.odb flow/ltm_top/route_estimate.tcl
+	mkdir -p $(@D)
+	LTM_TOP_ROUTE_SOURCE=3_stitch LTM_TOP_ROUTE_REPORTS=$(@D) $(call ltm_top_stage,route_estimate,4_stitch_route_estimate)
+	tail -4 $@
