@@ -98,3 +98,13 @@ A dash is a figure that the stage does not give.
      - -
      - 4,131 (synthesis)
      - ltm_top/place.rst
+   * - top-stitch-1
+     - ltm_top
+     - scan stitching and global route estimate
+     - +1.9 (placed), -75.9 (global routes)
+     - 0 (placed)
+     - -
+     - 718 (707 in the spine, 11 over the partitions)
+     - -
+     - -
+     - ltm_top/02_stitch_and_crossings.rst
