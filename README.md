@@ -42,8 +42,8 @@ Closed: specification, reference model, RTL of both levels, the self-checking te
 
 Open:
 
-- scan stitching at the top, clock trees, routing, GDS, hand-off views and whole `signoff run` of both levels, and `make signoff`;
-- the pixel nets that cross the partitions overflow M7 in the top's global route estimate (runs/ltm_top/place.rst);
+- clock trees, routing, GDS, hand-off views and whole `signoff run` of both levels, and `make signoff` (scan chains are stitched at both levels);
+- the top's global route estimate still overflows 707 gcell edges on M6 in the spine, and `core_clk` reads -75.9 ps on global routes (runs/ltm_top/02_stitch_and_crossings.rst);
 - the project's own flat timing across the hierarchy, scan flush and trunk-share checks on final layouts;
 - the size estimates, listed in `signoff/pending`.
 
