@@ -108,3 +108,13 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/02_stitch_and_crossings.rst
+   * - pipe-cts-4
+     - ltm_pipe
+     - clock tree and repair, global route
+     - -43.3 (global routes)
+     - -62.5
+     - +10.0 (SS and FF)
+     - 0
+     - -
+     - -
+     - ltm_pipe/02_clock_tree.rst

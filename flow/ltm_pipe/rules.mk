@@ -21,18 +21,28 @@ LTM_PIPE_TIMING := $(wildcard constraints/ltm_pipe_*.sdc) flow/common/automotive
 LTM_PIPE_STAMP = STAMP_VALUES="$(LTM_PIPE_CORES) $(LTM_PIPE_DONT_USE)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: ltm_pipe ltm_pipe-synth ltm_pipe-floorplan ltm_pipe-place ltm_pipe-report ltm_pipe-check \
-  ltm_pipe-views ltm_pipe-image ltm_pipe-clean FORCE
+  ltm_pipe-stitch ltm_pipe-cts ltm_pipe-grt ltm_pipe-route ltm_pipe-final ltm_pipe-gds ltm_pipe-summary \
+  ltm_pipe-views ltm_pipe-handoff ltm_pipe-scan-flush ltm_pipe-image ltm_pipe-clean FORCE
 
 # ltm_pipe-place includes the checks, so that a run through placement fails on them
-ltm_pipe: ltm_pipe-place ltm_pipe-check ltm_pipe-views ltm_pipe-image
+ltm_pipe: ltm_pipe-place ltm_pipe-check ltm_pipe-gds ltm_pipe-handoff ltm_pipe-summary ltm_pipe-scan-flush ltm_pipe-image
 ltm_pipe-synth: $(LTM_PIPE_BUILD)/1_synth.v
 ltm_pipe-floorplan: $(LTM_PIPE_BUILD)/2_pdn.odb
 ltm_pipe-place: $(LTM_PIPE_BUILD)/3_place.odb ltm_pipe-report
 ltm_pipe-report: $(LTM_PIPE_BUILD)/reports/report_func.ok $(LTM_PIPE_BUILD)/reports/report_shift.ok
 ltm_pipe-check: $(LTM_PIPE_BUILD)/reports/check_floorplan.ok
+ltm_pipe-stitch: $(LTM_PIPE_BUILD)/3_stitch.odb
+ltm_pipe-cts: $(LTM_PIPE_BUILD)/4_cts.odb
+ltm_pipe-grt: $(LTM_PIPE_BUILD)/5_1_grt.odb
+ltm_pipe-route: $(LTM_PIPE_BUILD)/5_2_route.odb
+ltm_pipe-final: $(LTM_PIPE_BUILD)/6_final.odb
+ltm_pipe-gds: $(LTM_PIPE_BUILD)/6_final.gds
+ltm_pipe-summary: $(foreach stage,4_cts 5_1_grt 6_final,$(foreach corner,SS FF,$(LTM_PIPE_BUILD)/reports/summary_$(stage)_$(corner).rpt))
 ltm_pipe-views: $(LTM_PIPE_BUILD)/views/ltm_pipe.lef $(LTM_PIPE_BUILD)/views/ltm_pipe_SS.lib \
   $(LTM_PIPE_BUILD)/views/ltm_pipe_TT.lib $(LTM_PIPE_BUILD)/views/ltm_pipe_FF.lib
-ltm_pipe-image: $(LTM_PIPE_BUILD)/place.png
+ltm_pipe-handoff: ltm_pipe-views
+ltm_pipe-scan-flush: $(LTM_PIPE_BUILD)/reports/scan_flush.ok
+ltm_pipe-image: $(LTM_PIPE_BUILD)/place.png $(LTM_PIPE_BUILD)/route.png
 
 ltm_pipe-clean:
 	rm -rf $(LTM_PIPE_BUILD)/*
@@ -66,6 +76,48 @@ $(eval $(call ltm_pipe_stage,tapcell,$(LTM_PIPE_BUILD)/2_floorplan.odb,,2_tapcel
 $(eval $(call ltm_pipe_stage,pdn,$(LTM_PIPE_BUILD)/2_tapcell.odb,,2_pdn.odb))
 $(eval $(call ltm_pipe_stage,scan,$(LTM_PIPE_BUILD)/2_pdn.odb,,3_scan.odb))
 $(eval $(call ltm_pipe_stage,place,$(LTM_PIPE_BUILD)/3_scan.odb,$(LTM_PIPE_TIMING),3_place.odb))
+$(eval $(call ltm_pipe_stage,stitch,$(LTM_PIPE_BUILD)/3_place.odb,$(LTM_PIPE_TIMING),3_stitch.odb))
+$(eval $(call ltm_pipe_stage,cts,$(LTM_PIPE_BUILD)/3_stitch.odb,$(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,4_1_cts.odb))
+$(eval $(call ltm_pipe_stage,cts_repair,$(LTM_PIPE_BUILD)/4_1_cts.odb,$(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,4_cts.odb))
+$(eval $(call ltm_pipe_stage,grt,$(LTM_PIPE_BUILD)/4_cts.odb,$(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_1_grt.odb))
+$(eval $(call ltm_pipe_stage,route,$(LTM_PIPE_BUILD)/5_1_grt.odb,,5_2_route.odb))
+$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_2_route.odb,,6_final.odb))
+
+# the chains' lengths and inversions come with the stitched database, the DEF with the final one
+$(LTM_PIPE_BUILD)/scan_chains.tsv: $(LTM_PIPE_BUILD)/3_stitch.odb ;
+$(LTM_PIPE_BUILD)/6_final.def: $(LTM_PIPE_BUILD)/6_final.odb ;
+
+# GDS by KLayout with the platform's layer map, cells kept as instances; the technology's
+# LEF paths count from the DEF's folder, so its copy is made there
+$(LTM_PIPE_BUILD)/klayout.lyt: $(LTM_PIPE_VARS).tcl
+	. $(LTM_PIPE_VARS).sh && python3 $$FLOW_HOME/util/generate_klayout_tech.py \
+	  --template $$PLATFORM_DIR/KLayout/asap7.lyt --output $@ --reference-dir $(LTM_PIPE_BUILD) \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+
+$(LTM_PIPE_BUILD)/6_final.gds: $(LTM_PIPE_BUILD)/6_final.def $(LTM_PIPE_BUILD)/klayout.lyt
+	. $(LTM_PIPE_VARS).sh && klayout -zz -rd design_name=ltm_pipe -rd in_def=$< -rd in_files="$$GDS_FILES" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(LTM_PIPE_BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $$FLOW_HOME/util/def2stream.py > $(LTM_PIPE_BUILD)/logs/6_gds.log 2>&1 \
+	  || { rm -f $@; tail -30 $(LTM_PIPE_BUILD)/logs/6_gds.log; exit 1; }
+
+# setup, hold, tree and area figures of a stage at one corner, one session each
+$(LTM_PIPE_BUILD)/reports/summary_%.rpt: $(LTM_PIPE_BUILD)/stamps/summary
+	mkdir -p $(LTM_PIPE_BUILD)/reports
+	LTM_PIPE_STAGE=$(subst _$(lastword $(subst _, ,$*)),,$*) LTM_PIPE_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(LTM_PIPE_OPENROAD) flow/ltm_pipe/summary.tcl > $(LTM_PIPE_BUILD)/logs/summary_$*.log 2>&1 \
+	  || { tail -30 $(LTM_PIPE_BUILD)/logs/summary_$*.log; exit 1; }
+
+$(LTM_PIPE_BUILD)/stamps/summary: $(LTM_PIPE_BUILD)/4_cts.odb $(LTM_PIPE_BUILD)/5_1_grt.odb $(LTM_PIPE_BUILD)/6_final.odb \
+  flow/ltm_pipe/summary.tcl flow/ltm_pipe/corners.tcl $(LTM_PIPE_SETTINGS) $(LTM_PIPE_TIMING) FORCE
+	@$(LTM_PIPE_STAMP)
+
+# shift through every chain of the final netlist
+$(LTM_PIPE_BUILD)/reports/scan_flush.ok: $(LTM_PIPE_BUILD)/views/ltm_pipe.v $(LTM_PIPE_BUILD)/scan_chains.tsv scripts/scan_flush.py
+	mkdir -p $(LTM_PIPE_BUILD)/reports
+	rm -f $@
+	python3 scripts/scan_flush.py $(LTM_PIPE_BUILD)/views/ltm_pipe.v $(LTM_PIPE_BUILD)/scan_chains.tsv \
+	  --work $(LTM_PIPE_BUILD)/scan_flush | tee $(LTM_PIPE_BUILD)/logs/scan_flush.log
+	touch $@
 
 # checks that fail the run: names that match nothing, unconstrained endpoints, illegal
 # placement or macros, unconnected supplies
@@ -90,12 +142,14 @@ $(LTM_PIPE_BUILD)/reports/check_floorplan.ok: $(LTM_PIPE_BUILD)/stamps/check
 	python3 scripts/check_floorplan.py ltm_pipe $(LTM_PIPE_BUILD)/3_place.odb
 	touch $@
 
-# timing views, one corner a session
-$(LTM_PIPE_BUILD)/stamps/views: $(LTM_PIPE_BUILD)/3_place.odb flow/ltm_pipe/views.tcl \
+# hand-off views of the final database, one corner a session: Liberty and SPEF at each, and
+# with the slow one the abstract, the netlist and the SDC
+$(LTM_PIPE_BUILD)/stamps/views: $(LTM_PIPE_BUILD)/6_final.odb flow/ltm_pipe/views.tcl \
   $(LTM_PIPE_SETTINGS) $(LTM_PIPE_TIMING) FORCE
 	@$(LTM_PIPE_STAMP)
 
-$(LTM_PIPE_BUILD)/views/ltm_pipe_SS.lib $(LTM_PIPE_BUILD)/views/ltm_pipe.lef &: $(LTM_PIPE_BUILD)/stamps/views
+$(LTM_PIPE_BUILD)/views/ltm_pipe_SS.lib $(LTM_PIPE_BUILD)/views/ltm_pipe.lef $(LTM_PIPE_BUILD)/views/ltm_pipe.v &: $(LTM_PIPE_BUILD)/stamps/views
+	mkdir -p $(LTM_PIPE_BUILD)/views
 	LTM_PIPE_CORNER=WC $(LTM_PIPE_OPENROAD) flow/ltm_pipe/views.tcl > $(LTM_PIPE_BUILD)/logs/4_views_SS.log 2>&1 \
 	  || { tail -30 $(LTM_PIPE_BUILD)/logs/4_views_SS.log; exit 1; }
 
@@ -107,7 +161,11 @@ $(LTM_PIPE_BUILD)/views/ltm_pipe_FF.lib: $(LTM_PIPE_BUILD)/stamps/views
 	LTM_PIPE_CORNER=BC $(LTM_PIPE_OPENROAD) flow/ltm_pipe/views.tcl > $(LTM_PIPE_BUILD)/logs/4_views_FF.log 2>&1 \
 	  || { tail -30 $(LTM_PIPE_BUILD)/logs/4_views_FF.log; exit 1; }
 
-# placement picture
+# pictures of the placed and the routed partition
+$(LTM_PIPE_BUILD)/route.png: $(LTM_PIPE_BUILD)/6_final.def flow/ltm_pipe/place_image.py
+	. $(LTM_PIPE_VARS).sh && klayout -zz -rd def_path=$< \
+	  -rd lef_paths="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" -rd png_path=$@ -r flow/ltm_pipe/place_image.py
+
 $(LTM_PIPE_BUILD)/stamps/image: $(LTM_PIPE_BUILD)/3_place.odb flow/ltm_pipe/image.tcl flow/ltm_pipe/place_image.py \
   $(LTM_PIPE_SETTINGS) FORCE
 	@$(LTM_PIPE_STAMP)
