@@ -9,8 +9,8 @@ filler_placement -prefix FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $max_layer \
-  -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
+set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
 
 check_antennas -report_file $reports/route_antennas.rpt
 write_db $build/5_2_route.odb
