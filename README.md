@@ -16,7 +16,7 @@ Figures name the run that made them; the commit is the one that added the run re
 
 | Target | Limit | ltm_pipe | ltm_top | Run |
 |---|---|---|---|---|
-| Core clock 943 ps, SS 0.63 V 100 C, end-of-life derates | slack >= 0 | placed +69.5 ps | placed +4.0 ps | pipe-place-2, top-place-4 |
+| Core clock 943 ps, SS 0.63 V 100 C, end-of-life derates | slack >= 0 | placed +69.5 ps; -43.3 ps at global route after the tree | placed +4.0 ps; +1.9 ps after stitching | pipe-place-2, pipe-cts-4, top-place-4, top-stitch-1 |
 | Placed slack within 5% of the period | -47 ps | met | met | as above |
 | Fabric clock 2.0 ns | slack >= 0 | | placed +536.0 ps | top-place-4 |
 | Pixel latency | 20 cycles | 19 | 19 (pass-through) | bench `workload` |
@@ -31,7 +31,7 @@ Figures name the run that made them; the commit is the one that added the run re
 | Bench, coverage, mutants | pass | pass | pass | `make ci` |
 | Four-state reset simulation | no unknown control output | | clean | `make reset-xcheck` |
 
-Runs are listed in runs/runs.rst, with a record of each that decided something.
+Runs are listed in runs/runs.rst, with a record of each that decided something. Partition and top placement figures are from commits 8aba889 and 9826dcf; the bench figures from 62f2ef6.
 The figures rest on the typical-only view of the memory and on placement parasitics, so they are estimates.
 The cell counts are off the specification's estimates: the partition by 41% and the top by 75% at the smallest lane count (BLEND_LANES = 1, chosen because it is nearest).
 The top without partitions synthesizes to 35,407 cells at two lanes, 42,056 at three and 46,772 at four.
