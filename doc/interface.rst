@@ -423,7 +423,8 @@ Resets
      - both of the above
 
 A reset is asserted asynchronously and released synchronously, through a two-stage reset synchronizer in each clock domain of each level.
-The first cycle after the synchronizer releases is an ordinary cycle: a pixel, beat or transfer presented in it is taken.
+The first cycle after the synchronizer releases is an ordinary cycle: a pixel or beat presented in it is taken.
+An AHB transfer presented then is held in wait states after a fabric reset until the earlier handshake has cleared, and gets ERROR after a core reset until the core domain's alive flag has crossed into the fabric domain (16 core cycles and two fabric cycles).
 
 Where requests meet
 -------------------
