@@ -30,6 +30,12 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, asserted at once and released through the reset synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode holds the synchronous resets released, and the raw reset still reaches only the reset synchronizer, whose two flops are in no scan chain"
+
 # port budgets derived from the top's, in Partition port budgets
 [[timing.port]]
 name = "*"

@@ -21,7 +21,7 @@ LTM_PIPE_TIMING := $(wildcard constraints/ltm_pipe_*.sdc) flow/common/automotive
 LTM_PIPE_STAMP = STAMP_VALUES="$(LTM_PIPE_CORES) $(LTM_PIPE_DONT_USE)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: ltm_pipe ltm_pipe-synth ltm_pipe-floorplan ltm_pipe-place ltm_pipe-report ltm_pipe-check \
-  ltm_pipe-stitch ltm_pipe-cts ltm_pipe-grt ltm_pipe-route ltm_pipe-final ltm_pipe-gds ltm_pipe-summary \
+  ltm_pipe-stitch ltm_pipe-cts ltm_pipe-grt ltm_pipe-route ltm_pipe-eco ltm_pipe-final ltm_pipe-gds ltm_pipe-summary \
   ltm_pipe-views ltm_pipe-handoff ltm_pipe-scan-flush ltm_pipe-image ltm_pipe-clean FORCE
 
 # ltm_pipe-place includes the checks, so that a run through placement fails on them
@@ -35,6 +35,7 @@ ltm_pipe-stitch: $(LTM_PIPE_BUILD)/3_stitch.odb
 ltm_pipe-cts: $(LTM_PIPE_BUILD)/4_cts.odb
 ltm_pipe-grt: $(LTM_PIPE_BUILD)/5_1_grt.odb
 ltm_pipe-route: $(LTM_PIPE_BUILD)/5_2_route.odb
+ltm_pipe-eco: $(LTM_PIPE_BUILD)/5_3_eco.odb
 ltm_pipe-final: $(LTM_PIPE_BUILD)/6_final.odb
 ltm_pipe-gds: $(LTM_PIPE_BUILD)/6_final.gds
 ltm_pipe-summary: $(foreach stage,4_cts 5_1_grt 6_final,$(foreach corner,SS FF,$(LTM_PIPE_BUILD)/reports/summary_$(stage)_$(corner).rpt))
@@ -81,7 +82,13 @@ $(eval $(call ltm_pipe_stage,cts,$(LTM_PIPE_BUILD)/3_stitch.odb,$(LTM_PIPE_TIMIN
 $(eval $(call ltm_pipe_stage,cts_repair,$(LTM_PIPE_BUILD)/4_1_cts.odb,$(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,4_cts.odb))
 $(eval $(call ltm_pipe_stage,grt,$(LTM_PIPE_BUILD)/4_cts.odb,$(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_1_grt.odb))
 $(eval $(call ltm_pipe_stage,route,$(LTM_PIPE_BUILD)/5_1_grt.odb,,5_2_route.odb))
-$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_2_route.odb,,6_final.odb))
+$(eval $(call ltm_pipe_stage,eco,$(LTM_PIPE_BUILD)/5_2_route.odb,$(LTM_PIPE_BUILD)/spef/5_2_route.spef $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_3_eco.odb))
+$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_3_eco.odb,,6_final.odb))
+
+# the routed wires extracted in a session of their own, as the extraction drops the router's patches
+$(LTM_PIPE_BUILD)/spef/5_2_route.spef: $(LTM_PIPE_BUILD)/5_2_route.odb flow/ltm_pipe/extract.tcl
+	LTM_PIPE_STAGE=5_2_route $(LTM_PIPE_OPENROAD) flow/ltm_pipe/extract.tcl > $(LTM_PIPE_BUILD)/logs/5_2_extract.log 2>&1 \
+	  || { tail -30 $(LTM_PIPE_BUILD)/logs/5_2_extract.log; exit 1; }
 
 # the chains' lengths and inversions come with the stitched database, the DEF with the final one
 $(LTM_PIPE_BUILD)/scan_chains.tsv: $(LTM_PIPE_BUILD)/3_stitch.odb ;
@@ -164,7 +171,7 @@ $(LTM_PIPE_BUILD)/views/ltm_pipe_FF.lib: $(LTM_PIPE_BUILD)/stamps/views
 # pictures of the placed and the routed partition
 $(LTM_PIPE_BUILD)/route.png: $(LTM_PIPE_BUILD)/6_final.def flow/ltm_pipe/place_image.py
 	. $(LTM_PIPE_VARS).sh && klayout -zz -rd def_path=$< \
-	  -rd lef_paths="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" -rd png_path=$@ -r flow/ltm_pipe/place_image.py
+	  -rd lef_paths="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" -rd wire_layers="M6" -rd png_path=$@ -r flow/ltm_pipe/place_image.py
 
 $(LTM_PIPE_BUILD)/stamps/image: $(LTM_PIPE_BUILD)/3_place.odb flow/ltm_pipe/image.tcl flow/ltm_pipe/place_image.py \
   $(LTM_PIPE_SETTINGS) FORCE
