@@ -1,12 +1,16 @@
 source flow/ltm_pipe/settings.tcl
 source flow/ltm_pipe/corners.tcl
-read_db $build/5_2_route.odb
+if {![info exists eco_from]} {
+  set eco_from 5_2_route
+  set eco_to 5_3_eco
+}
+read_db $build/$eco_from.odb
 load_slow_fast
 
 # The routed wires, extracted in a session of their own, showed setup and slew misses that the
 # estimate at global routing had not; the repair here reads them.
 set ::clock_tree_built 1
-set spef $build/spef/5_2_route.spef
+set spef $build/spef/$eco_from.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 read_sdc constraints/ltm_pipe_func.sdc
@@ -29,6 +33,11 @@ set before [snapshot $block]
 
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_slew_margin]} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $eco_slew_margin -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 repair_all 5 10 {}
 detailed_placement
 
@@ -101,4 +110,4 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: $pin had no access; its cell's nets unrouted"
 }
-write_db $build/5_3_eco.odb
+write_db $build/$eco_to.odb

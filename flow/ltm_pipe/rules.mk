@@ -35,7 +35,7 @@ ltm_pipe-stitch: $(LTM_PIPE_BUILD)/3_stitch.odb
 ltm_pipe-cts: $(LTM_PIPE_BUILD)/4_cts.odb
 ltm_pipe-grt: $(LTM_PIPE_BUILD)/5_1_grt.odb
 ltm_pipe-route: $(LTM_PIPE_BUILD)/5_2_route.odb
-ltm_pipe-eco: $(LTM_PIPE_BUILD)/5_3_eco.odb
+ltm_pipe-eco: $(LTM_PIPE_BUILD)/5_4_eco.odb
 ltm_pipe-final: $(LTM_PIPE_BUILD)/6_final.odb
 ltm_pipe-gds: $(LTM_PIPE_BUILD)/6_final.gds
 ltm_pipe-summary: $(foreach stage,4_cts 5_1_grt 6_final,$(foreach corner,SS FF,$(LTM_PIPE_BUILD)/reports/summary_$(stage)_$(corner).rpt))
@@ -83,12 +83,13 @@ $(eval $(call ltm_pipe_stage,cts_repair,$(LTM_PIPE_BUILD)/4_1_cts.odb,$(LTM_PIPE
 $(eval $(call ltm_pipe_stage,grt,$(LTM_PIPE_BUILD)/4_cts.odb,$(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_1_grt.odb))
 $(eval $(call ltm_pipe_stage,route,$(LTM_PIPE_BUILD)/5_1_grt.odb,,5_2_route.odb))
 $(eval $(call ltm_pipe_stage,eco,$(LTM_PIPE_BUILD)/5_2_route.odb,$(LTM_PIPE_BUILD)/spef/5_2_route.spef $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_3_eco.odb))
-$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_3_eco.odb,,6_final.odb))
+$(eval $(call ltm_pipe_stage,eco_slew,$(LTM_PIPE_BUILD)/5_3_eco.odb,$(LTM_PIPE_BUILD)/spef/5_3_eco.spef flow/ltm_pipe/eco.tcl $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_4_eco.odb))
+$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_4_eco.odb,,6_final.odb))
 
 # the routed wires extracted in a session of their own, as the extraction drops the router's patches
-$(LTM_PIPE_BUILD)/spef/5_2_route.spef: $(LTM_PIPE_BUILD)/5_2_route.odb flow/ltm_pipe/extract.tcl
-	LTM_PIPE_STAGE=5_2_route $(LTM_PIPE_OPENROAD) flow/ltm_pipe/extract.tcl > $(LTM_PIPE_BUILD)/logs/5_2_extract.log 2>&1 \
-	  || { tail -30 $(LTM_PIPE_BUILD)/logs/5_2_extract.log; exit 1; }
+$(LTM_PIPE_BUILD)/spef/%.spef: $(LTM_PIPE_BUILD)/%.odb flow/ltm_pipe/extract.tcl
+	LTM_PIPE_STAGE=$* $(LTM_PIPE_OPENROAD) flow/ltm_pipe/extract.tcl > $(LTM_PIPE_BUILD)/logs/$*_extract.log 2>&1 \
+	  || { tail -30 $(LTM_PIPE_BUILD)/logs/$*_extract.log; exit 1; }
 
 # the chains' lengths and inversions come with the stitched database, the DEF with the final one
 $(LTM_PIPE_BUILD)/scan_chains.tsv: $(LTM_PIPE_BUILD)/3_stitch.odb ;
