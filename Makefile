@@ -7,7 +7,7 @@ export NUM_THREADS
 PYTHON ?= python3
 BUILD := build
 
-include $(wildcard flow/*/rules.mk scripts/rules.mk)
+include $(wildcard flow/*/rules.mk scripts/*.mk)
 
 .PHONY: pictures all ci model-test cases bench bench-pipe bench-top early-pipe early-top \
 	check-floorplan check-floorplan-fails signoff clean
