@@ -118,3 +118,43 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_pipe/02_clock_tree.rst
+   * - pipe-final-1
+     - ltm_pipe
+     - detailed route, ECO round 1, final, GDS, views, whole sign-off (FAIL: ir, electrical, record)
+     - +4.9 (signoff)
+     - 0
+     - +22.0 (SS), +9.7 (FF)
+     - 0
+     - 0 (drc, 59 windows)
+     - 5,919.6
+     - ltm_pipe/04_eco_and_signoff.rst
+   * - pipe-eco-2
+     - ltm_pipe
+     - second ECO round routed, not finalized
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ltm_pipe/04_eco_and_signoff.rst
+   * - top-fp-40
+     - ltm_top
+     - floorplan with a 40 um gap between the west memories, global route estimate
+     - -234.2 (global routes)
+     - -
+     - -
+     - 699 in the spine
+     - -
+     - -
+     - ltm_top/03_spine_overflow.rst
+   * - top-pdn-1
+     - ltm_top
+     - memory power stacks of two cut rows, global route estimate
+     - -162.3 (global routes)
+     - -
+     - -
+     - 55 in the spine
+     - -
+     - -
+     - ltm_top/03_spine_overflow.rst

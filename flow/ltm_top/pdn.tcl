@@ -35,7 +35,9 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.114
 define_pdn_grid -macro -name memories -cells fakeram_256x128 -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.114
+# Over a memory M6 is the only horizontal signal layer. Full via arrays from each of the dense M5 straps
+# up to M8 closed M6 under every M8 strap there, so these stacks keep two rows of cuts.
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.114 -max_rows 2 -max_columns 2
 
 pdngen
 global_connect
