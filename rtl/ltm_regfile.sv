@@ -53,6 +53,7 @@ module ltm_regfile (
   // request handshake
   logic        request_sync;
   logic        armed;
+  logic        access_decode;
   logic        access_go;
   logic        access_take;
   logic [9:0]  address;
@@ -70,26 +71,29 @@ module ltm_regfile (
 
   // a request is taken only after the request line has been seen low since reset, and only once the
   // alive flag is up, by which time the fabric has seen the reset and withdrawn any request it had raised
+  // the address is decoded in the cycle after the take, and the register is read or written in the next
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      access_decode <= 1'b0;
       access_go <= 1'b0;
       access_acknowledge <= 1'b0;
     end else begin
-      access_go <= 1'b0;
+      access_decode <= 1'b0;
+      access_go <= access_decode;
       if (access_go) begin
         access_acknowledge <= 1'b1;
       end else if (!request_sync) begin
         access_acknowledge <= 1'b0;
         armed <= 1'b1;
       end else if (access_take) begin
-        access_go <= 1'b1;
+        access_decode <= 1'b1;
         armed <= 1'b0;
       end
     end
   end
 
-  assign access_take = request_sync && armed && core_alive && !access_acknowledge && !access_go;
+  assign access_take = request_sync && armed && core_alive && !access_acknowledge && !access_decode && !access_go;
 
   always_ff @(posedge clk) begin
     if (access_take) begin
@@ -116,19 +120,43 @@ module ltm_regfile (
   // decode
   logic       write_go;
   logic       set_hit;
-  logic [1:0] set_pipe;
-  logic [1:0] set_field;
   logic       motion_hit;
   logic       luma_hit;
   logic [4:0] knot_index;
 
   assign write_go = access_go && write;
   assign set_hit = address[9:4] == 6'h01;
-  assign set_pipe = address[3:2];
-  assign set_field = address[1:0];
   assign knot_index = address[4:0];
   assign motion_hit = (address[9:5] == 5'h02) && (knot_index < 5'(KNOTS));
   assign luma_hit = (address[9:5] == 5'h03) && (knot_index < 5'(KNOTS));
+
+  // registered selects
+  // The register file's flops lie far apart, so a decode and a read in one cycle missed timing by 160 ps on
+  // global routes. Reads and writes use these one-hot selects, loaded in the decode cycle.
+  localparam int MISC = 7;
+  logic [MISC-1:0]  select_misc;
+  logic [15:0]      select_set;
+  logic [KNOTS-1:0] select_motion;
+  logic [KNOTS-1:0] select_luma;
+  logic             select_set_any;
+  logic             select_knot_any;
+
+  always_ff @(posedge clk) begin
+    if (access_decode) begin
+      for (int i = 0; i < MISC; i++) begin
+        select_misc[i] <= address == 10'(i);
+      end
+      for (int i = 0; i < 16; i++) begin
+        select_set[i] <= set_hit && (address[3:0] == 4'(i));
+      end
+      for (int k = 0; k < KNOTS; k++) begin
+        select_motion[k] <= motion_hit && (knot_index == 5'(k));
+        select_luma[k] <= luma_hit && (knot_index == 5'(k));
+      end
+      select_set_any <= set_hit;
+      select_knot_any <= motion_hit || luma_hit;
+    end
+  end
 
   // control, apply and interrupts
   logic [3:0]  pipe_apply;
@@ -139,7 +167,7 @@ module ltm_regfile (
   logic [31:0] frame;
 
   assign irq_set = {grid_dropped, stream_error, swap};
-  assign irq_clear = (write_go && (address == ADDRESS_IRQ_STATUS)) ? write_data[5:0] : 6'h00;
+  assign irq_clear = (write_go && select_misc[int'(ADDRESS_IRQ_STATUS)]) ? write_data[5:0] : 6'h00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,18 +180,18 @@ module ltm_regfile (
       frame <= '0;
     end else begin
       pipe_apply <= '0;
-      if (write_go && (address == ADDRESS_CTRL)) begin
+      if (write_go && select_misc[int'(ADDRESS_CTRL)]) begin
         pipe_enable <= write_data[3:0];
       end
-      if (write_go && (address == ADDRESS_APPLY)) begin
+      if (write_go && select_misc[int'(ADDRESS_APPLY)]) begin
         pipe_apply <= write_data[3:0];
       end
-      if (write_go && (address == ADDRESS_APPLY) && write_data[4]) begin
+      if (write_go && select_misc[int'(ADDRESS_APPLY)] && write_data[4]) begin
         curve_apply <= 1'b1;
       end else if (curve_apply_clear) begin
         curve_apply <= 1'b0;
       end
-      if (write_go && (address == ADDRESS_IRQ_ENABLE)) begin
+      if (write_go && select_misc[int'(ADDRESS_IRQ_ENABLE)]) begin
         irq_enable <= write_data[5:0];
       end
       irq_status <= (irq_status & ~irq_clear) | irq_set;
@@ -185,7 +213,7 @@ module ltm_regfile (
 
   ltm_clock_gate u_set_clock_gate (
     .clk       (clk),
-    .enable    ((write_go && set_hit) || !rst_n),
+    .enable    ((write_go && select_set_any) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (set_clk)
   );
@@ -197,13 +225,19 @@ module ltm_regfile (
         step_y[p] <= '0;
         lum_offset[p] <= '0;
         lum_scale[p] <= '0;
-      end else if (write_go && set_hit && (set_pipe == 2'(p))) begin
-        case (set_field)
-          2'd0: step_x[p] <= write_data[15:0];
-          2'd1: step_y[p] <= write_data[15:0];
-          2'd2: lum_offset[p] <= write_data[11:0];
-          default: lum_scale[p] <= write_data[7:0];
-        endcase
+      end else if (write_go) begin
+        if (select_set[4*p]) begin
+          step_x[p] <= write_data[15:0];
+        end
+        if (select_set[4*p+1]) begin
+          step_y[p] <= write_data[15:0];
+        end
+        if (select_set[4*p+2]) begin
+          lum_offset[p] <= write_data[11:0];
+        end
+        if (select_set[4*p+3]) begin
+          lum_scale[p] <= write_data[7:0];
+        end
       end
     end
   end
@@ -230,7 +264,7 @@ module ltm_regfile (
 
   ltm_clock_gate u_knot_clock_gate (
     .clk       (clk),
-    .enable    ((write_go && (motion_hit || luma_hit)) || !rst_n),
+    .enable    ((write_go && select_knot_any) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (knot_clk)
   );
@@ -240,11 +274,11 @@ module ltm_regfile (
       if (!rst_n) begin
         motion_knots[9*k +: 9] <= 9'd256;
         luma_knots[9*k +: 9] <= 9'd256;
-      end else if (write_go && (knot_index == 5'(k))) begin
-        if (motion_hit) begin
+      end else if (write_go) begin
+        if (select_motion[k]) begin
           motion_knots[9*k +: 9] <= write_data[8:0];
         end
-        if (luma_hit) begin
+        if (select_luma[k]) begin
           luma_knots[9*k +: 9] <= write_data[8:0];
         end
       end
@@ -252,33 +286,31 @@ module ltm_regfile (
   end
 
   // read
+  logic [31:0] misc_value [MISC];
   logic [31:0] read_value;
+
+  assign misc_value[int'(ADDRESS_ID)] = ID_VALUE;
+  assign misc_value[int'(ADDRESS_CTRL)] = {28'h0, pipe_enable};
+  assign misc_value[int'(ADDRESS_APPLY)] = {27'h0, curve_apply, 4'h0};
+  assign misc_value[int'(ADDRESS_STATUS)] = {18'h0, blend_busy, staging_full, committed, grid_live_bank, grid_valid};
+  assign misc_value[int'(ADDRESS_IRQ_STATUS)] = {26'h0, irq_status};
+  assign misc_value[int'(ADDRESS_IRQ_ENABLE)] = {26'h0, irq_enable};
+  assign misc_value[int'(ADDRESS_FRAME)] = frame;
 
   always_comb begin
     read_value = '0;
-    case (address)
-      ADDRESS_ID: read_value = ID_VALUE;
-      ADDRESS_CTRL: read_value = {28'h0, pipe_enable};
-      ADDRESS_APPLY: read_value = {27'h0, curve_apply, 4'h0};
-      ADDRESS_STATUS: read_value = {18'h0, blend_busy, staging_full, committed, grid_live_bank, grid_valid};
-      ADDRESS_IRQ_STATUS: read_value = {26'h0, irq_status};
-      ADDRESS_IRQ_ENABLE: read_value = {26'h0, irq_enable};
-      ADDRESS_FRAME: read_value = frame;
-      default: read_value = '0;
-    endcase
-    if (set_hit) begin
-      case (set_field)
-        2'd0: read_value = {16'h0, step_x[set_pipe]};
-        2'd1: read_value = {16'h0, step_y[set_pipe]};
-        2'd2: read_value = {20'h0, lum_offset[set_pipe]};
-        default: read_value = {24'h0, lum_scale[set_pipe]};
-      endcase
+    for (int i = 0; i < MISC; i++) begin
+      read_value = read_value | ({32{select_misc[i]}} & misc_value[i]);
     end
-    if (motion_hit) begin
-      read_value = {23'h0, motion_knots[9*knot_index +: 9]};
+    for (int p = 0; p < 4; p++) begin
+      read_value = read_value | ({32{select_set[4*p]}} & {16'h0, step_x[p]});
+      read_value = read_value | ({32{select_set[4*p+1]}} & {16'h0, step_y[p]});
+      read_value = read_value | ({32{select_set[4*p+2]}} & {20'h0, lum_offset[p]});
+      read_value = read_value | ({32{select_set[4*p+3]}} & {24'h0, lum_scale[p]});
     end
-    if (luma_hit) begin
-      read_value = {23'h0, luma_knots[9*knot_index +: 9]};
+    for (int k = 0; k < KNOTS; k++) begin
+      read_value = read_value | ({32{select_motion[k]}} & {23'h0, motion_knots[9*k +: 9]});
+      read_value = read_value | ({32{select_luma[k]}} & {23'h0, luma_knots[9*k +: 9]});
     end
   end
 

@@ -38,5 +38,8 @@ These remain:
    * - ltm_pipe
      - ``rtl/ltm_pipe.sv:174``: the column-valid term stuck at 1
      - Fetches in a frame without a grid only rewrite slots of the live bank, which a swap reloads before a frame with a grid uses them.
+   * - ltm_top
+     - ``rtl/ltm_regfile.sv:99``: ``access_take`` stuck at 1 as the load condition of ``address``, ``write_data`` and ``write``
+     - The AHB slave holds the bundle stable from the request until the acknowledge, so loading it every cycle captures the same values. Only a fabric side that changes the bundle under a request would show it, and the RTL has none. Seen after the register file's decode cycle was added (run top-pdn-1), with ``signoff run signoff/ltm_top.toml --only lock,design,bench,coverage,mutants``.
 
 The confidence survivor shows that the confidence field is not observable at the top's ports: a fault in its blend would go unseen by any bench of this interface.

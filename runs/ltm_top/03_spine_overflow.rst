@@ -41,7 +41,7 @@ The worst core path of top-pdn-1 on global routes is the register file read, ``u
 Its first 450 ps are the address decode and the rest is three long-wire hops between register groups that lie far apart.
 ``rtl/ltm_regfile.sv`` now decodes the address into one-hot selects in a cycle of their own, after the take and before the access, and reads by an AND-OR of those selects.
 An access now takes one more core cycle, which the AHB handshake absorbs.
-The bench passed all 12 runs with the change, in Verilator, with the project's quick script.
+The bench passed all 12 runs with the change, and `signoff run signoff/ltm_top.toml --only lock,design,bench,coverage,mutants` passed bench, coverage and mutants (one new survivor, listed in runs/mutants.rst).
 The top was not placed again with it.
 
 Not done

@@ -7,7 +7,7 @@ The design is implemented in ASAP7 at 1.06 GHz under end-of-life derates: the pa
 
 ![ltm_top placed](runs/ltm_top/place.png)
 
-The design is **not signed off**. Both levels are placed at full size on the designed floorplan; the routed pass and the sign-off runs are open (see Status).
+The design is **not signed off**. The partition is routed to GDS and has run whole `signoff` (SIGNOFF FAIL on `ir` and `electrical`, both pending); the top is placed and stitched, and its tree, routing and sign-off are open (see Status).
 The picture shows the placed top: four partitions in two rows around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
 ## Targets and results
@@ -16,20 +16,24 @@ Figures name the run that made them; the commit is the one that added the run re
 
 | Target | Limit | ltm_pipe | ltm_top | Run |
 |---|---|---|---|---|
-| Core clock 943 ps, SS 0.63 V 100 C, end-of-life derates | slack >= 0 | placed +69.5 ps; -43.3 ps at global route after the tree | placed +4.0 ps; +1.9 ps after stitching | pipe-place-2, pipe-cts-4, top-place-4, top-stitch-1 |
+| Core clock 943 ps, SS 0.63 V 100 C, end-of-life derates | slack >= 0 | sign-off +4.9 ps at SS, +194.3 ps at FF | placed +4.0 ps; +1.9 ps after stitching; -162.3 ps on global routes before the register file change | pipe-final-1, top-place-4, top-stitch-1, top-pdn-1 |
 | Placed slack within 5% of the period | -47 ps | met | met | as above |
 | Fabric clock 2.0 ns | slack >= 0 | | placed +536.0 ps | top-place-4 |
 | Pixel latency | 20 cycles | 19 | 19 (pass-through) | bench `workload` |
 | Grid update cycles x blend lanes | 3,200 | 3,126 x 1 | | bench `workload` |
 | Cells (specification's estimate) | 26,000 / 17,000 | 36,623 synthesized | 29,721 synthesized, one lane | pipe-place-2, top-place-4 |
-| SLVT share of cells | 32% | 22.2% placed | 4.6% placed | `make slvt-share-pipe`, `slvt-share-top` |
-| Partition utilization | 54% at sign-off | 52.3% placed | | pipe-place-2 |
+| SLVT share of cells | 32% | 20.3% at sign-off | 4.6% placed | `make slvt-share-pipe`, `slvt-share-top` |
+| Hold, FF, end-of-life derates | slack >= 0 | sign-off +9.7 ps (+22.0 ps at SS) | not run | pipe-final-1 |
+| Partition utilization | 54% at sign-off | 54.6% at sign-off | | pipe-final-1 |
 | Partition rectangle | near 1.6:1 | 1.60:1, core 206.064 x 128.520 um | | pipe-place-2 |
 | Channels | at most 12 um | | 11.98 um | top-place-4 |
-| Static IR drop | 0.5% / 2.5% | not run | not run | |
+| Static IR drop | 0.5% / 2.5% | 0.61% (VDD), open | not run | pipe-final-1 |
+| Slew | 80 ps | 20 pins over at SS, worst 156 ps, open | not run | pipe-final-1 |
+| DRC, LVS (sign-off's own) | clean | pass (DRC on 59 of 294 windows) | not run | pipe-final-1 |
 | Clock wire above the leaf buffers on trunk layers | 95% | not run on a final layout | not run | |
 | Bench, coverage, mutants | pass | pass | pass | `make ci` |
 | Four-state reset simulation | no unknown control output | | clean | `make reset-xcheck` |
+| Scan flush | every chain shifts | 4 chains, final netlist | 22 chains, stitched netlist | `make scan-flush-pipe`, `scan-flush-top` |
 
 Runs are listed in runs/runs.rst, with a record of each that decided something. Partition and top placement figures are from commits 8aba889 and 9826dcf; the bench figures from 62f2ef6.
 The figures rest on the typical-only view of the memory and on placement parasitics, so they are estimates.
@@ -42,9 +46,9 @@ Closed: specification, reference model, RTL of both levels, the self-checking te
 
 Open:
 
-- clock trees, routing, GDS, hand-off views and whole `signoff run` of both levels, and `make signoff` (scan chains are stitched at both levels);
-- the top's global route estimate still overflows 707 gcell edges on M6 in the spine, and `core_clk` reads -75.9 ps on global routes (runs/ltm_top/02_stitch_and_crossings.rst);
-- the project's own flat timing across the hierarchy, scan flush and trunk-share checks on final layouts;
+- the partition's static IR drop (0.61% against 0.5%) and 20 slew pins at SS, both in `signoff/pending`; a second ECO round for the slews is routed but not yet finalized (runs/ltm_pipe/04_eco_and_signoff.rst);
+- the top's clock tree, routing, GDS and whole `signoff run`, and `make signoff`; the top's spine overflow is down to 55 on the global route estimate (runs/ltm_top/03_spine_overflow.rst);
+- the project's own flat timing across the hierarchy and the trunk-share check on final layouts, and the end-of-life records;
 - the size estimates, listed in `signoff/pending`.
 
 ## Layout of the repository
@@ -75,6 +79,6 @@ The flow needs the tools installed on the build machine: `signoff` (the sign-off
 | `make ltm_top-place` | top flow through placement |
 | `make cases` | regenerate the golden case |
 | `make pictures` | remake the committed layout pictures from the flows' images |
-| `make reset-xcheck`, `make slvt-share-pipe`, `make trunk-share-pipe` | the project's own checks |
+| `make reset-xcheck`, `make slvt-share-pipe`, `make trunk-share-pipe`, `make scan-flush-pipe`, `make scan-flush-top`, `make scan-flush-fails` | the project's own checks |
 
 `build/` holds every result and can be a link to a folder elsewhere; `make` rebuilds all of it from the committed files.
