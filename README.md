@@ -48,7 +48,7 @@ Open:
 
 - the partition's static IR drop (0.61% against 0.5%) and 20 slew pins at SS, both in `signoff/pending`; a second ECO round for the slews is routed but not yet finalized (runs/ltm_pipe/04_eco_and_signoff.rst);
 - the top's clock tree, routing, GDS and whole `signoff run`, and `make signoff`; the top's spine overflow is down to 55 on the global route estimate (runs/ltm_top/03_spine_overflow.rst);
-- the project's own flat timing across the hierarchy and the trunk-share check on final layouts, and the end-of-life records;
+- the project's own flat timing across the hierarchy (`make flat-timing`, written and shown failing on bad inputs, not yet run on a routed top; it finds 44 scan endpoints that the top's func SDC leaves unconstrained in the flat design) and the trunk-share check on final layouts, and the end-of-life records;
 - the size estimates, listed in `signoff/pending`.
 
 ## Layout of the repository
@@ -79,6 +79,6 @@ The flow needs the tools installed on the build machine: `signoff` (the sign-off
 | `make ltm_top-place` | top flow through placement |
 | `make cases` | regenerate the golden case |
 | `make pictures` | remake the committed layout pictures from the flows' images |
-| `make reset-xcheck`, `make slvt-share-pipe`, `make trunk-share-pipe`, `make scan-flush-pipe`, `make scan-flush-top`, `make scan-flush-fails` | the project's own checks |
+| `make reset-xcheck`, `make slvt-share-pipe`, `make trunk-share-pipe`, `make scan-flush-pipe`, `make scan-flush-top`, `make scan-flush-fails`, `make flat-timing`, `make flat-timing-fails` | the project's own checks |
 
 `build/` holds every result and can be a link to a folder elsewhere; `make` rebuilds all of it from the committed files.
