@@ -4,6 +4,11 @@ if {![info exists eco_from]} {
   set eco_from 5_2_route
   set eco_to 5_3_eco
 }
+# Nets that the router lays anew come back longer than the global route's estimate: a first
+# round without margin left 20 pins up to 156 ps against the 80 ps slew limit.
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 20
+}
 read_db $build/$eco_from.odb
 load_slow_fast
 

@@ -21,8 +21,8 @@ LTM_PIPE_TIMING := $(wildcard constraints/ltm_pipe_*.sdc) flow/common/automotive
 LTM_PIPE_STAMP = STAMP_VALUES="$(LTM_PIPE_CORES) $(LTM_PIPE_DONT_USE)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: ltm_pipe ltm_pipe-synth ltm_pipe-floorplan ltm_pipe-place ltm_pipe-report ltm_pipe-check \
-  ltm_pipe-stitch ltm_pipe-cts ltm_pipe-grt ltm_pipe-route ltm_pipe-eco ltm_pipe-final ltm_pipe-gds ltm_pipe-summary \
-  ltm_pipe-views ltm_pipe-handoff ltm_pipe-scan-flush ltm_pipe-image ltm_pipe-clean FORCE
+  ltm_pipe-stitch ltm_pipe-cts ltm_pipe-grt ltm_pipe-route ltm_pipe-eco ltm_pipe-eco2 ltm_pipe-final ltm_pipe-gds ltm_pipe-summary \
+  ltm_pipe-views ltm_pipe-views-early ltm_pipe-handoff ltm_pipe-scan-flush ltm_pipe-image ltm_pipe-clean FORCE
 
 # ltm_pipe-place includes the checks, so that a run through placement fails on them
 ltm_pipe: ltm_pipe-place ltm_pipe-check ltm_pipe-gds ltm_pipe-handoff ltm_pipe-summary ltm_pipe-scan-flush ltm_pipe-image
@@ -35,7 +35,8 @@ ltm_pipe-stitch: $(LTM_PIPE_BUILD)/3_stitch.odb
 ltm_pipe-cts: $(LTM_PIPE_BUILD)/4_cts.odb
 ltm_pipe-grt: $(LTM_PIPE_BUILD)/5_1_grt.odb
 ltm_pipe-route: $(LTM_PIPE_BUILD)/5_2_route.odb
-ltm_pipe-eco: $(LTM_PIPE_BUILD)/5_4_eco.odb
+ltm_pipe-eco: $(LTM_PIPE_BUILD)/5_3_eco.odb
+ltm_pipe-eco2: $(LTM_PIPE_BUILD)/5_4_eco.odb
 ltm_pipe-final: $(LTM_PIPE_BUILD)/6_final.odb
 ltm_pipe-gds: $(LTM_PIPE_BUILD)/6_final.gds
 ltm_pipe-summary: $(foreach stage,4_cts 5_1_grt 6_final,$(foreach corner,SS FF,$(LTM_PIPE_BUILD)/reports/summary_$(stage)_$(corner).rpt))
@@ -83,8 +84,10 @@ $(eval $(call ltm_pipe_stage,cts_repair,$(LTM_PIPE_BUILD)/4_1_cts.odb,$(LTM_PIPE
 $(eval $(call ltm_pipe_stage,grt,$(LTM_PIPE_BUILD)/4_cts.odb,$(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_1_grt.odb))
 $(eval $(call ltm_pipe_stage,route,$(LTM_PIPE_BUILD)/5_1_grt.odb,,5_2_route.odb))
 $(eval $(call ltm_pipe_stage,eco,$(LTM_PIPE_BUILD)/5_2_route.odb,$(LTM_PIPE_BUILD)/spef/5_2_route.spef $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_3_eco.odb))
+$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_3_eco.odb,,6_final.odb))
+# a second round on the first one's extraction, off the chain: the first round now repairs slew
+# with the margin that this one was written for
 $(eval $(call ltm_pipe_stage,eco_slew,$(LTM_PIPE_BUILD)/5_3_eco.odb,$(LTM_PIPE_BUILD)/spef/5_3_eco.spef flow/ltm_pipe/eco.tcl $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_4_eco.odb))
-$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_4_eco.odb,,6_final.odb))
 
 # the routed wires extracted in a session of their own, as the extraction drops the router's patches
 $(LTM_PIPE_BUILD)/spef/%.spef: $(LTM_PIPE_BUILD)/%.odb flow/ltm_pipe/extract.tcl
@@ -168,6 +171,25 @@ $(LTM_PIPE_BUILD)/views/ltm_pipe_TT.lib: $(LTM_PIPE_BUILD)/stamps/views
 $(LTM_PIPE_BUILD)/views/ltm_pipe_FF.lib: $(LTM_PIPE_BUILD)/stamps/views
 	LTM_PIPE_CORNER=BC $(LTM_PIPE_OPENROAD) flow/ltm_pipe/views.tcl > $(LTM_PIPE_BUILD)/logs/4_views_FF.log 2>&1 \
 	  || { tail -30 $(LTM_PIPE_BUILD)/logs/4_views_FF.log; exit 1; }
+
+# early views of the built tree, for the top's floorplan, placement, tree and route: the same
+# abstract, Liberty from estimated wires
+$(LTM_PIPE_BUILD)/stamps/views_early: $(LTM_PIPE_BUILD)/4_cts.odb flow/ltm_pipe/views.tcl \
+  $(LTM_PIPE_SETTINGS) $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl FORCE
+	@$(LTM_PIPE_STAMP)
+
+LTM_PIPE_EARLY = LTM_PIPE_VIEW_SOURCE=4_cts LTM_PIPE_CORNER=$(1) $(LTM_PIPE_OPENROAD) flow/ltm_pipe/views.tcl \
+  > $(LTM_PIPE_BUILD)/logs/4_views_early_$(2).log 2>&1 || { tail -30 $(LTM_PIPE_BUILD)/logs/4_views_early_$(2).log; exit 1; }
+
+$(LTM_PIPE_BUILD)/views_early/ltm_pipe_SS.lib $(LTM_PIPE_BUILD)/views_early/ltm_pipe.lef &: $(LTM_PIPE_BUILD)/stamps/views_early
+	mkdir -p $(LTM_PIPE_BUILD)/views_early
+	$(call LTM_PIPE_EARLY,WC,SS)
+$(LTM_PIPE_BUILD)/views_early/ltm_pipe_TT.lib: $(LTM_PIPE_BUILD)/stamps/views_early
+	$(call LTM_PIPE_EARLY,TC,TT)
+$(LTM_PIPE_BUILD)/views_early/ltm_pipe_FF.lib: $(LTM_PIPE_BUILD)/stamps/views_early
+	$(call LTM_PIPE_EARLY,BC,FF)
+
+ltm_pipe-views-early: $(addprefix $(LTM_PIPE_BUILD)/views_early/,ltm_pipe.lef ltm_pipe_SS.lib ltm_pipe_TT.lib ltm_pipe_FF.lib)
 
 # pictures of the placed and the routed partition
 $(LTM_PIPE_BUILD)/route.png: $(LTM_PIPE_BUILD)/6_final.def flow/ltm_pipe/place_image.py

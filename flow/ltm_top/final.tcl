@@ -1,0 +1,11 @@
+source flow/ltm_top/setup.tcl
+read_db $build/5_3_eco.odb
+
+# every row is filled before routing, in route.tcl and the ECO
+global_connect
+check_placement -verbose
+
+# the database and DEF before any extraction, and the netlist without tap, fill and decap
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $build/6_final.v
