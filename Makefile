@@ -46,6 +46,21 @@ check-floorplan-fails: ltm_pipe-place
 
 ci: model-test reset-xcheck bench ltm_pipe-place check-floorplan check-floorplan-fails early-pipe early-top
 
+# Every level from its sources to GDS, then the whole sign-off of each level with its figures recorded,
+# and the project's own scripts. The thread counts are fixed, so that a run repeats exactly. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_THREADS := 8
+SIGNOFF_PROJECT_CHECKS := check-floorplan reset-xcheck slvt-share-pipe slvt-share-top trunk-share-pipe \
+  trunk-share-top scan-flush-pipe scan-flush-top flat-timing
+signoff:
+	rc=0; \
+	$(MAKE) LTM_PIPE_CORES=$(SIGNOFF_THREADS) ltm_pipe || rc=1; \
+	$(MAKE) LTM_TOP_THREADS=4 LTM_PIPE_CORES=$(SIGNOFF_THREADS) ltm_top || rc=1; \
+	signoff run signoff/ltm_pipe.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ltm_pipe || rc=1; \
+	signoff run signoff/ltm_top.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ltm_top || rc=1; \
+	$(MAKE) -k NUM_THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_PROJECT_CHECKS) || rc=1; \
+	exit $$rc
+
 clean:
 	rm -rf $(BUILD)/*
 

@@ -63,6 +63,10 @@ set_output_delay {*}$fabric_outside -min 0 $crossing_outputs
 set_max_delay 943 -ignore_clock_latency -from [get_ports scan_in*]
 # No hold requirement, for the same reason.
 set_false_path -hold -from [get_ports scan_in*]
+# Function mode never observes a scan output either: the tester reads them only in shift mode, whose SDC times
+# them. They get the same bound of one core period from their last flop, and no hold requirement.
+set_max_delay 943 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # resets
 # Reset assertion is asynchronous. Bound it to one core period from the port to the top's reset synchronizers,
