@@ -1,5 +1,7 @@
 source flow/ltm_top/setup.tcl
-read_db $build/5_3_eco.odb
+# the ECO's database, or the routed one for a pass without the ECO
+set source [expr {[info exists ::env(LTM_TOP_FINAL_FROM)] ? $::env(LTM_TOP_FINAL_FROM) : "5_3_eco"}]
+read_db $build/$source.odb
 
 # every row is filled before routing, in route.tcl and the ECO
 global_connect

@@ -23,17 +23,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair on the routed estimate, then route again what placement moved. Legalization and the new routes
-# leave slew and setup misses again, so a second round follows.
-foreach round {1 2} {
-  repair_all 5 10 {estimate_parasitics -global_routing}
-  global_route -start_incremental -allow_congestion
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-}
+# No repair on the routed estimate here. With global-route parasitics repair_design sat at its first
+# iteration for 25 minutes with all 62,231 nets still to check (the partition's stage, the same script, took
+# minutes). The top's setup, hold and slew repair runs in the ECO on the extracted wires instead.
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -122,10 +122,14 @@ $(LTM_TOP_BUILD)/5_3_eco.odb: $(LTM_TOP_BUILD)/stamps/5_3_eco
 	cmp $(LTM_TOP_PIPE_LEF) $(LTM_TOP_PIPE_FINAL_VIEWS)/ltm_pipe.lef
 	$(call ltm_top_final_stage,eco,5_3_eco)
 
-$(LTM_TOP_BUILD)/stamps/6_final: $(LTM_TOP_BUILD)/5_3_eco.odb flow/ltm_top/final.tcl FORCE
+# LTM_TOP_FINAL_FROM = 5_2_route finalizes the routed database without the ECO, for a first pass
+LTM_TOP_FINAL_FROM ?= 5_3_eco
+$(LTM_TOP_BUILD)/stamps/6_final: $(LTM_TOP_BUILD)/$(LTM_TOP_FINAL_FROM).odb flow/ltm_top/final.tcl FORCE
 	@$(LTM_TOP_STAMP)
 $(LTM_TOP_BUILD)/6_final.odb $(LTM_TOP_BUILD)/6_final.def $(LTM_TOP_BUILD)/6_final.v &: $(LTM_TOP_BUILD)/stamps/6_final
-	$(call ltm_top_final_stage,final,6_final)
+	mkdir -p $(LTM_TOP_BUILD)/logs
+	LTM_TOP_FINAL_FROM=$(LTM_TOP_FINAL_FROM) $(LTM_TOP_OPENROAD_FINAL) flow/ltm_top/final.tcl > $(LTM_TOP_BUILD)/logs/6_final.log 2>&1 \
+	  || { tail -30 $(LTM_TOP_BUILD)/logs/6_final.log; exit 1; }
 
 # GDS by KLayout with the platform's layer map, the partition's GDS merged in; the technology's LEF
 # paths count from the DEF's folder, so its copy is made there
