@@ -158,3 +158,24 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/03_spine_overflow.rst
+
+   * - pipe-final-2
+     - ltm_pipe
+     - rebuilt from synthesis with M5 straps at 4.32 um, detailed route, one ECO round with a 20 ps slew margin, final, GDS, views, whole sign-off twice (FAIL on stale ``ir`` rows, then SIGNOFF OPEN: electrical)
+     - +4.3 (signoff)
+     - 0
+     - +25.8 (SS), +9.1 (FF)
+     - 0
+     - 0 (drc, 59 windows)
+     - 5,963.5
+     - ltm_pipe/05_rebuild_ir_and_slew.rst
+   * - top-route-1
+     - ltm_top
+     - synthesis after the register file's decode cycle, floorplan to clock tree on the partition's early views, global route, detailed route started and not finished
+     - -96.5 (global routes)
+     - -261.3
+     - -51.3 (global routes)
+     - 120
+     - -
+     - -
+     - ltm_top/04_tree_and_route.rst

@@ -7,7 +7,7 @@ The design is implemented in ASAP7 at 1.06 GHz under end-of-life derates: the pa
 
 ![ltm_top placed](runs/ltm_top/place.png)
 
-The design is **not signed off**. The partition is routed to GDS and has run whole `signoff` (SIGNOFF FAIL on `ir` and `electrical`, both pending); the top is placed and stitched, and its tree, routing and sign-off are open (see Status).
+The design is **not signed off**. The partition is routed to GDS and has run whole `signoff` (SIGNOFF OPEN, with `electrical` open on two slew pins, listed in `signoff/pending`); the top has its clock tree and global route, and its detailed route, GDS and sign-off are open (see Status).
 The picture shows the placed top: four partitions in two rows around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
 ## Targets and results
@@ -16,40 +16,43 @@ Figures name the run that made them; the commit is the one that added the run re
 
 | Target | Limit | ltm_pipe | ltm_top | Run |
 |---|---|---|---|---|
-| Core clock 943 ps, SS 0.63 V 100 C, end-of-life derates | slack >= 0 | sign-off +4.9 ps at SS, +194.3 ps at FF | placed +4.0 ps; +1.9 ps after stitching; -162.3 ps on global routes before the register file change | pipe-final-1, top-place-4, top-stitch-1, top-pdn-1 |
+| Core clock 943 ps, SS 0.63 V 100 C, end-of-life derates | slack >= 0 | sign-off +4.3 ps at SS, +137.5 ps at TT, +191.8 ps at FF | placed +4.5 ps; -35.4 ps after the tree; -96.5 ps on global routes with no repair there | pipe-final-2, top-route-1 |
 | Placed slack within 5% of the period | -47 ps | met | met | as above |
 | Fabric clock 2.0 ns | slack >= 0 | | placed +536.0 ps | top-place-4 |
 | Pixel latency | 20 cycles | 19 | 19 (pass-through) | bench `workload` |
 | Grid update cycles x blend lanes | 3,200 | 3,126 x 1 | | bench `workload` |
-| Cells (specification's estimate) | 26,000 / 17,000 | 36,623 synthesized | 29,721 synthesized, one lane | pipe-place-2, top-place-4 |
-| SLVT share of cells | 32% | 20.3% at sign-off | 4.6% placed | `make slvt-share-pipe`, `slvt-share-top` |
-| Hold, FF, end-of-life derates | slack >= 0 | sign-off +9.7 ps (+22.0 ps at SS) | not run | pipe-final-1 |
-| Partition utilization | 54% at sign-off | 54.6% at sign-off | | pipe-final-1 |
+| Cells (specification's estimate) | 26,000 / 17,000 | 36,623 synthesized | 29,553 synthesized, one lane | pipe-final-2, top-route-1 |
+| SLVT share of cells | 32% | 20.3% on the final layout | 4.6% placed (top-place-4) | `make slvt-share-pipe` (pipe-final-2), `slvt-share-top` |
+| Hold, FF, end-of-life derates | slack >= 0 | sign-off +9.1 ps at FF (+25.8 ps at SS, +17.9 ps at TT) | +9.3 ps after the tree, -51.3 ps on global routes (early views) | pipe-final-2, top-route-1 |
+| Partition utilization | 54% at sign-off | 54.8% at sign-off | | pipe-final-2 |
 | Partition rectangle | near 1.6:1 | 1.60:1, core 206.064 x 128.520 um | | pipe-place-2 |
 | Channels | at most 12 um | | 11.98 um | top-place-4 |
-| Static IR drop | 0.5% / 2.5% | 0.61% (VDD), open | not run | pipe-final-1 |
-| Slew | 80 ps | 20 pins over at SS, worst 156 ps, open | not run | pipe-final-1 |
-| DRC, LVS (sign-off's own) | clean | pass (DRC on 59 of 294 windows) | not run | pipe-final-1 |
-| Clock wire above the leaf buffers on trunk layers | 95% | not run on a final layout | not run | |
+| Static IR drop | 0.5% / 2.5% | 0.44% (VDD), 0.31% (VSS) | not run | pipe-final-2 |
+| Slew | 80 ps | 2 pins over at SS, worst 91.2 ps, open | one crossing at 432.7 ps on global routes | pipe-final-2, top-route-1 |
+| DRC, LVS (sign-off's own) | clean | pass (DRC on 59 of 294 windows) | not run | pipe-final-2 |
+| Clock wire above the leaf buffers on trunk layers | 95% | 85.7% on the final layout, open | not run | `make trunk-share-pipe` (pipe-final-2) |
 | Bench, coverage, mutants | pass | pass | pass | `make ci` |
 | Four-state reset simulation | no unknown control output | | clean | `make reset-xcheck` |
-| Scan flush | every chain shifts | 4 chains, final netlist | 22 chains, stitched netlist | `make scan-flush-pipe`, `scan-flush-top` |
+| Scan flush | every chain shifts | 4 chains, 4,590 flops, final netlist (pipe-final-2) | 22 chains, stitched netlist (top-stitch-1) | `make scan-flush-pipe`, `scan-flush-top` |
 
-Runs are listed in runs/runs.rst, with a record of each that decided something. Partition and top placement figures are from commits 8aba889 and 9826dcf; the bench figures from 62f2ef6.
-The figures rest on the typical-only view of the memory and on placement parasitics, so they are estimates.
+Runs are listed in runs/runs.rst, with a record of each that decided something. The partition's sign-off figures (run pipe-final-2) are from commit 1c8fba8 and are recorded in `runs/signoff.csv` by `signoff run --record`; the top's tree and global-route figures (run top-route-1) from commit 1f8ebc6; earlier placement figures from 8aba889 and 9826dcf; the bench figures from 62f2ef6. The partition's end-of-life record is runs/ltm_pipe/end_of_life.rst.
+Figures that involve the memory rest on its typical-only view and are estimates, as are the top's, which rest on placement or global-route parasitics and the partition's early views.
 The cell counts are off the specification's estimates: the partition by 41% and the top by 75% at the smallest lane count (BLEND_LANES = 1, chosen because it is nearest).
 The top without partitions synthesizes to 35,407 cells at two lanes, 42,056 at three and 46,772 at four.
 
 ## Status
 
-Closed: specification, reference model, RTL of both levels, the self-checking testbench (12 runs, about 20 s in Verilator), coverage and mutants at both levels, constraints by mode, the automotive set-up, and the flow of both levels through global placement on the designed floorplan.
+Closed: specification, reference model, RTL of both levels, the self-checking testbench (12 runs, about 20 s in Verilator), coverage and mutants at both levels (coverage in CI), constraints by mode, the automotive set-up, the partition's flow to GDS and hand-off views, and the top's flow through its clock tree and global route.
 
-Open:
+**RTL freeze** is declared at commit a0e9667, the last change to `rtl/`. Any later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
-- the partition's static IR drop (0.61% against 0.5%) and 20 slew pins at SS, both in `signoff/pending`; a second ECO round for the slews is routed but not yet finalized (runs/ltm_pipe/04_eco_and_signoff.rst);
-- the top's clock tree, routing, GDS and whole `signoff run`, and `make signoff`; the top's spine overflow is down to 55 on the global route estimate (runs/ltm_top/03_spine_overflow.rst);
-- the project's own flat timing across the hierarchy (`make flat-timing`, written and shown failing on bad inputs, not yet run on a routed top; it finds 44 scan endpoints that the top's func SDC leaves unconstrained in the flat design) and the trunk-share check on final layouts, and the end-of-life records;
-- the size estimates, listed in `signoff/pending`.
+Open (each miss is in `signoff/pending`, the project's own under `project:` keys):
+
+- the partition's two slew pins at 91 ps and its trunk share of 85.7% (runs/ltm_pipe/05_rebuild_ir_and_slew.rst);
+- the top's detailed route, which did not finish in run top-route-1, and so its ECO, GDS, whole `signoff run`, flat timing, scan flush on the final netlist, trunk share and SLVT share; its global route left 120 overflow on the spine's edges (runs/ltm_top/04_tree_and_route.rst);
+- the partition's early abstract differs from the final one in its obstructions' lower edge, which the top's ECO stage checks;
+- the end-of-life record of the top (the partition's is in runs/ltm_pipe/end_of_life.rst);
+- the size estimates.
 
 ## Layout of the repository
 
@@ -75,8 +78,10 @@ The flow needs the tools installed on the build machine: `signoff` (the sign-off
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its checks, `signoff run --early` at both levels |
-| `make ltm_pipe` | partition flow through placement, views and picture |
-| `make ltm_top-place` | top flow through placement |
+| `make signoff` | both levels from their sources to GDS, whole `signoff run` of each with `--record`, then the project's checks, at fixed thread counts (8 for the partition and sign-off, 4 for the top) |
+| `make ltm_pipe` | partition flow to GDS, hand-off views (`ltm_pipe-views`), summaries, scan flush and pictures |
+| `make ltm_pipe-views-early` | the partition's early views from its clock tree, on which the top is built |
+| `make ltm_top` | top flow to GDS: floorplan, placement, stitch, tree, global and detailed route on the early views; ECO, final database and GDS on the final views (`LTM_TOP_FINAL_FROM=5_2_route` finalizes without the ECO) |
 | `make cases` | regenerate the golden case |
 | `make pictures` | remake the committed layout pictures from the flows' images |
 | `make reset-xcheck`, `make slvt-share-pipe`, `make trunk-share-pipe`, `make scan-flush-pipe`, `make scan-flush-top`, `make scan-flush-fails`, `make flat-timing`, `make flat-timing-fails` | the project's own checks |
