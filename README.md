@@ -8,7 +8,7 @@ The design is implemented in ASAP7 at 1.06 GHz under end-of-life derates: the pa
 ![ltm_top placed](runs/ltm_top/place.png)
 
 The design is **not signed off**. The partition is routed to GDS and has run whole `signoff` (SIGNOFF OPEN, with `electrical` open on two slew pins, listed in `signoff/pending`); the top has its clock tree and global route, and its detailed route, GDS and sign-off are open (see Status).
-The picture shows the placed top: four partitions in two rows around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
+The picture shows the placed top of run top-place-4: four partitions in two rows around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
 ## Targets and results
 
@@ -52,6 +52,7 @@ Open (each miss is in `signoff/pending`, the project's own under `project:` keys
 - the top's detailed route, which did not finish in run top-route-1, and so its ECO, GDS, whole `signoff run`, flat timing, scan flush on the final netlist, trunk share and SLVT share; its global route left 120 overflow on the spine's edges (runs/ltm_top/04_tree_and_route.rst);
 - the partition's early abstract differs from the final one in its obstructions' lower edge, which the top's ECO stage checks;
 - the end-of-life record of the top (the partition's is in runs/ltm_pipe/end_of_life.rst);
+- `make signoff` is written but has not been run end to end from a clean checkout; the figures above come from the stage targets and `signoff run` started by hand;
 - the size estimates.
 
 ## Layout of the repository
