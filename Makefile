@@ -55,7 +55,7 @@ SIGNOFF_PROJECT_CHECKS := check-floorplan reset-xcheck slvt-share-pipe slvt-shar
 signoff:
 	rc=0; \
 	$(MAKE) LTM_PIPE_CORES=$(SIGNOFF_THREADS) ltm_pipe || rc=1; \
-	$(MAKE) LTM_TOP_THREADS=4 LTM_PIPE_CORES=$(SIGNOFF_THREADS) ltm_top || rc=1; \
+	$(MAKE) LTM_TOP_THREADS=$(SIGNOFF_THREADS) LTM_PIPE_CORES=$(SIGNOFF_THREADS) ltm_top || rc=1; \
 	signoff run signoff/ltm_pipe.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ltm_pipe || rc=1; \
 	signoff run signoff/ltm_top.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ltm_top || rc=1; \
 	$(MAKE) -k NUM_THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_PROJECT_CHECKS) || rc=1; \

@@ -9,6 +9,10 @@ if {![info exists eco_from]} {
 if {![info exists eco_slew_margin]} {
   set eco_slew_margin 20
 }
+# how far from a changed cell other cells' nets are unrouted as well (um)
+if {![info exists eco_reach]} {
+  set eco_reach 2
+}
 read_db $build/$eco_from.odb
 load_slow_fast
 
@@ -46,12 +50,12 @@ if {[info exists eco_slew_margin]} {
 repair_all 5 10 {}
 detailed_placement
 
-# Wires of every net on a cell that is new, moved or resized, or that stands within 2 um of
-# one, are taken off for the router; the router found no access to pins beside new cells
+# Wires of every net on a cell that is new, moved or resized, or that stands within eco_reach
+# of one, are taken off for the router; the router found no access to pins beside new cells
 # whose old wires stayed (DRT-1231).
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {10 * $dbu}]
-set reach [expr {2 * $dbu}]
+set reach [expr {round($eco_reach * $dbu)}]
 set changed {}
 dict for {name state} [snapshot $block] {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
@@ -106,7 +110,7 @@ for {set attempt 1} {1} {incr attempt} {
       -droute_end_iter 64 -verbose 1]}]} {
     break
   }
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+  if {$attempt == 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
     error "eco: detailed routing failed"
   }
   set inst [$block findInst [regsub {/[^/]+$} $pin {}]]

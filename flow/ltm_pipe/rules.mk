@@ -85,8 +85,8 @@ $(eval $(call ltm_pipe_stage,grt,$(LTM_PIPE_BUILD)/4_cts.odb,$(LTM_PIPE_TIMING) 
 $(eval $(call ltm_pipe_stage,route,$(LTM_PIPE_BUILD)/5_1_grt.odb,,5_2_route.odb))
 $(eval $(call ltm_pipe_stage,eco,$(LTM_PIPE_BUILD)/5_2_route.odb,$(LTM_PIPE_BUILD)/spef/5_2_route.spef $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_3_eco.odb))
 $(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_3_eco.odb,,6_final.odb))
-# a second round on the first one's extraction, off the chain: the first round now repairs slew
-# with the margin that this one was written for
+# A second, narrow round on the first one's extraction, off the chain: with no reach it left 512
+# routing violations after 64 iterations (run pipe-eco-2).
 $(eval $(call ltm_pipe_stage,eco_slew,$(LTM_PIPE_BUILD)/5_3_eco.odb,$(LTM_PIPE_BUILD)/spef/5_3_eco.spef flow/ltm_pipe/eco.tcl $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_4_eco.odb))
 
 # the routed wires extracted in a session of their own, as the extraction drops the router's patches

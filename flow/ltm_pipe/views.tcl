@@ -37,15 +37,18 @@ read_built_constraints func $parasitics
 write_timing_model -library_name ltm_pipe_$tag -cell_name ltm_pipe $views/ltm_pipe_$tag.lib
 if {$corner eq "WC"} {
   # The partition owns M1 to M6 over its core. The routed block's shapes leave gaps there, and
-  # before routing some layers are empty; an obstruction over the core on each, never saved,
-  # gives the early and the final abstract the same full blockages, and the top routes over the
-  # partition on M7 only.
+  # before routing some layers are empty; an obstruction on each, never saved, gives the early
+  # and the final abstract the same full blockages, and the top routes over the partition on M7
+  # only. It reaches down to the die's south edge, which has no pins: the routed block's wires
+  # below the core (to y = 0.091 um) otherwise made the final abstract's blockage larger than the
+  # early one's.
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set die [$block getDieArea]
   set tech [ord::get_db_tech]
   for {set i 1} {$i <= 6} {incr i} {
     odb::dbObstruction_create $block [$tech findLayer M$i] \
-      [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+      [$core xMin] [$die yMin] [$core xMax] [$core yMax]
   }
   write_abstract_lef -bloat_occupied_layers $views/ltm_pipe.lef
   if {!$early} {

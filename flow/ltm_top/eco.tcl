@@ -44,12 +44,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_all 5 10 {}
 detailed_placement
 
-# Wires of every net on a cell that is new, moved or resized, or that stands within 2 um of
-# one, are taken off for the router; the router found no access to pins beside new cells
-# whose old wires stayed (DRT-1231).
+# Wires of every net on a cell that is new, moved or resized, or that stands within 1 um of one,
+# are taken off for the router, which found no access to pins beside new cells whose old wires
+# stayed (DRT-1231). The partition's first ECO took 2 um and rerouted 26,073 nets in 114 minutes;
+# its second took none and met DRT-1231 after two iterations over the whole block. A pin without
+# access gets its cell's nets taken off and the router runs again.
+set eco_reach 1
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {10 * $dbu}]
-set reach [expr {2 * $dbu}]
+set reach [expr {round($eco_reach * $dbu)}]
 set changed {}
 dict for {name state} [snapshot $block] {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
@@ -104,7 +107,7 @@ for {set attempt 1} {1} {incr attempt} {
       -droute_end_iter 64 -verbose 1]}]} {
     break
   }
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+  if {$attempt == 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
     error "eco: detailed routing failed"
   }
   set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
