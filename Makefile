@@ -69,3 +69,4 @@ pictures:
 	magick $(BUILD)/ltm_pipe/place.png -resize 640x -colors 32 runs/ltm_pipe/place.png
 	magick $(BUILD)/ltm_top/place.png -resize 640x -colors 64 runs/ltm_top/place.png
 	magick $(BUILD)/ltm_pipe/route.png -resize 640x -colors 32 runs/ltm_pipe/route.png
+	magick $(BUILD)/ltm_top/route.png -resize 640x -colors 64 runs/ltm_top/route.png

@@ -179,3 +179,43 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/04_tree_and_route.rst
+   * - pipe-eco-2
+     - ltm_pipe
+     - second ECO round on pipe-final-2's ``5_3_eco`` with no reach (commit 9184b5b); 512 routing violations after 64 iterations, not used
+     - +4.3 (before the round)
+     - 0
+     - +6.9 (before the round)
+     - -
+     - 512 (router)
+     - -
+     - ltm_pipe/06_narrow_eco.rst
+   * - pipe-final-3
+     - ltm_pipe
+     - final database rebuilt from ``5_3_eco`` (the same checksum as pipe-final-2), views with the corrected abstract, whole sign-off again: SIGNOFF OPEN (electrical)
+     - +4.3 (signoff)
+     - 0
+     - +25.8 (SS), +9.1 (FF)
+     - 0
+     - 0 (drc)
+     - 5,963.5
+     - ltm_pipe/06_narrow_eco.rst
+   * - top-route-2
+     - ltm_top
+     - rebuilt from synthesis on the corrected abstract at 8 threads, tree, global route, detailed route to 0 violations
+     - -100.4 (global routes)
+     - -351.2
+     - -61.7 (global routes)
+     - 147 (none in the spine)
+     - 0 (router)
+     - -
+     - ltm_top/05_rebuild_and_route.rst
+   * - top-final-1
+     - ltm_top
+     - top-route-2 finalized without the ECO, GDS, whole sign-off: SIGNOFF FAIL (structure, crossings, electrical, slack, clocks, routing, lvs, ir, gatesim; see the record), project checks
+     - -135.5 (signoff)
+     - -280.6
+     - -55.9 (FF)
+     - -
+     - see the record
+     - 7,837.2
+     - ltm_top/05_rebuild_and_route.rst

@@ -56,7 +56,7 @@ endef
   ltm_top-report ltm_top-route-estimate ltm_top-lanes ltm_top-stitch ltm_top-stitch-route-estimate \
   ltm_top-cts ltm_top-grt ltm_top-route ltm_top-eco ltm_top-final ltm_top-gds ltm_top-summary FORCE
 
-ltm_top: ltm_top-gds ltm_top-summary
+ltm_top: ltm_top-gds ltm_top-summary ltm_top-image
 ltm_top-synth: $(LTM_TOP_BUILD)/1_synth.v
 ltm_top-floorplan: $(LTM_TOP_BUILD)/2_1_floorplan.odb
 ltm_top-tapcell: $(LTM_TOP_BUILD)/2_2_tapcell.odb
@@ -131,7 +131,8 @@ $(LTM_TOP_BUILD)/6_final.odb $(LTM_TOP_BUILD)/6_final.def $(LTM_TOP_BUILD)/6_fin
 	LTM_TOP_FINAL_FROM=$(LTM_TOP_FINAL_FROM) $(LTM_TOP_OPENROAD_FINAL) flow/ltm_top/final.tcl > $(LTM_TOP_BUILD)/logs/6_final.log 2>&1 \
 	  || { tail -30 $(LTM_TOP_BUILD)/logs/6_final.log; exit 1; }
 
-# GDS by KLayout with the platform's layer map, the partition's GDS merged in; the technology's LEF
+# GDS by KLayout with the platform's layer map, the partition's GDS merged in (the memory has no GDS, as in
+# the partition: its cell stays empty); the technology's LEF
 # paths count from the DEF's folder, so its copy is made there
 $(LTM_TOP_BUILD)/klayout.lyt: $(LTM_TOP_PIPE_FINAL_VIEWS)/ltm_pipe.lef
 	P=$(FLOW_HOME)/platforms/asap7 && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -141,7 +142,7 @@ $(LTM_TOP_BUILD)/klayout.lyt: $(LTM_TOP_PIPE_FINAL_VIEWS)/ltm_pipe.lef
 	  $$P/lef/fakeram_256x128.lef $(abspath $(LTM_TOP_PIPE_FINAL_VIEWS)/ltm_pipe.lef)
 
 $(LTM_TOP_BUILD)/6_final.gds: $(LTM_TOP_BUILD)/6_final.def $(LTM_TOP_BUILD)/klayout.lyt build/ltm_pipe/6_final.gds
-	P=$(FLOW_HOME)/platforms/asap7 && klayout -zz -rd design_name=ltm_top -rd in_def=$< \
+	P=$(FLOW_HOME)/platforms/asap7 && GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=ltm_top -rd in_def=$< \
 	  -rd in_files="$$P/gds/asap7sc7p5t_28_L_220121a.gds $$P/gds/asap7sc7p5t_28_R_220121a.gds $$P/gds/asap7sc7p5t_28_SL_220121a.gds $(abspath build/ltm_pipe/6_final.gds)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(LTM_TOP_BUILD)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LTM_TOP_BUILD)/logs/6_gds.log 2>&1 \
@@ -182,3 +183,11 @@ $(LTM_TOP_BUILD)/reports/stitch/route_estimate.txt: $(LTM_TOP_BUILD)/3_stitch.od
 	mkdir -p $(@D)
 	LTM_TOP_ROUTE_SOURCE=3_stitch LTM_TOP_ROUTE_REPORTS=$(@D) $(call ltm_top_stage,route_estimate,4_stitch_route_estimate)
 	tail -4 $@
+
+# picture of the routed top (M6 and M7 wires over the cells), from the partition's script
+.PHONY: ltm_top-image
+ltm_top-image: $(LTM_TOP_BUILD)/route.png
+$(LTM_TOP_BUILD)/route.png: $(LTM_TOP_BUILD)/6_final.def flow/ltm_pipe/place_image.py
+	P=$(FLOW_HOME)/platforms/asap7 && klayout -zz -rd def_path=$< \
+	  -rd lef_paths="$$P/lef/asap7_tech_1x_201209.lef $$P/lef/asap7sc7p5t_28_L_1x_220121a.lef $$P/lef/asap7sc7p5t_28_R_1x_220121a.lef $$P/lef/asap7sc7p5t_28_SL_1x_220121a.lef $$P/lef/fakeram_256x128.lef $(abspath $(LTM_TOP_PIPE_FINAL_VIEWS)/ltm_pipe.lef)" \
+	  -rd wire_layers="M6 M7" -rd png_path=$@ -r flow/ltm_pipe/place_image.py

@@ -33,3 +33,89 @@ The spine itself has no overflow.
 
 On global routes with the early views: setup -100.4 ps (TNS -351.2 ps), hold -61.7 ps, and one slew over the limit, ``pixel_repeater1875/A`` at 539.1 ps.
 No repair runs at this stage (see run top-route-1); the ECO stage repairs on the extracted wires.
+
+Detailed route
+--------------
+
+``flow/ltm_top/route.tcl`` unchanged, 8 threads: 11,780 violations after the first iteration (58 minutes), then 1,669, 999, 17, 1, 1 and 0 after the seventh; 1 hour 54 minutes in all, about 20 GB.
+The router's antenna check found nothing (the kit has no antenna rules).
+
+First pass without the ECO (run top-final-1)
+--------------------------------------------
+
+The ECO round (``flow/ltm_top/eco.tcl``) reads the final views and the extracted routes, and opened at setup -138.4 ps, hold -64.7 ps; its slew repair with a 20 ps margin found 2,774 violations and inserted 3,172 buffers and resized 1,184 cells, and its hold repair inserted 1,822 buffers.
+It had not reached its incremental route when this pass was signed off.
+The first pass was therefore finalized from the routed database (``make ltm_top-final ltm_top-gds LTM_TOP_FINAL_FROM=5_2_route``).
+The GDS merge first stopped on the memory, which has no GDS in the kit; the top's rule now passes ``GDS_ALLOW_EMPTY`` as the platform does for the partition.
+
+The flow's summary of ``6_final`` on its own extraction (``make ltm_top-summary``), partition's final views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup, worst
+     - -135.5 ps (``pix_in_valid[1]`` to ``u_pipe1/pix_in_valid``)
+     - +110.7 ps
+   * - Hold, worst
+     - -32.4 ps
+     - -55.9 ps (``gs_data[12]`` to ``u_gs_rx.data[12]``)
+   * - ``core_clk`` arrival at 6,409 registers
+     - 588.6 to 678.5 ps, mean 610.2 ps
+     - 385.4 to 468.5 ps, mean 404.7 ps
+   * - Partitions' clock pins
+     - 418.9, 352.4, 419.8, 352.6 ps (``u_pipe0`` to ``u_pipe3``)
+     -
+   * - Worst clock transition
+     - 96.3 ps
+     - 88.4 ps
+   * - Slew violations
+     - 4,774
+     - 1,017
+   * - Cells, SLVT share, utilization
+     - 60,134 cells, 6.0% SLVT, 75.8%
+     -
+
+The tree estimated at the tree stage put the registers' mean at 476.3 ps at SS; routed, it is 610.2 ps, and the two west partitions' clock pins arrive 67 ps after the two east ones.
+The clock wire was estimated as M7; the trunk share check below finds 7% of it off M6 and M7.
+
+Sign-off (run top-final-1)
+--------------------------
+
+``signoff run signoff/ltm_top.toml --record -j 8`` on this pass, with the partition's final views and GDS (run pipe-final-3 beside it).
+Failed checks, with their first lines::
+
+    FAIL  structure    fail unread_input: 17 unread inputs not listed under [[allow]]: ahb_htrans[0], ahb_hwdata[16] ...
+    FAIL  crossings    fail unlisted/func: 79 crossings with no [[crossing]] entry ...
+                       fail reset/core_rst_n: core_rst_n reaches u_pipe0.core_rst_n, which is no flip-flop ...
+    FAIL  electrical   fail slew/func/SS: 4774 pins over; worst u_gs_rx.grid_frame[1]$_DFFE_PP_/SI 0.513 ns
+    FAIL  slack        fail setup/func/SS: -0.13551 ns; fail hold/func/FF: -0.05594 ns; fail hold/shift/SS: -0.095177 ns
+    FAIL  clocks       fail port_skew/func/SS/core_clk: 0.06321 ns (at most 0.04715); fail slew/func/TT: 90.539 ps
+    FAIL  routing      fail top_layer: 42 nets above M7
+    FAIL  lvs          fail wells: 3208 n-wells reach no tap
+    FAIL  ir           fail drop/VDD: 3.51 %, drop/VSS: 3.5356 % (at most 2.5)
+    FAIL  gatesim      fail final/test=stress: CHECK FAILED (core cycle 80929): pipe 2: previous grid of epoch 5 has unresolved curves
+
+The structure and crossings misses were gaps in the configuration, not in the design: the two AHB inputs that the slave does not read are listed under ``[[allow]]``, and the register access between the AHB slave and the register file (a request and acknowledge through two-flop synchronizers, the address, data and read data held while it is open), the scan inputs into the partitions and the raw reset into each partition's own synchronizer are listed as crossings, each with its reason.
+``signoff run signoff/ltm_top.toml --only crossings,structure`` with that configuration: ``structure`` 7 of 7 and ``crossings`` 8 of 8 passed (SIGNOFF PARTIAL, run top-cfg-1).
+The whole run's verdict was taken before those entries and before the pending rows were written.
+
+The gate-level failure is the same from every start state (three seeds and all ones), at the same cycle, on the final netlist only: the synthesized netlist passes the stress test, and ``equiv`` and ``rtl`` pass.
+It was not traced in this session.
+
+Project checks on this pass
+---------------------------
+
+- ``make slvt-share-top``: 6.0% SLVT (3,586 of 60,134 cells), limit 32%: ok.
+- ``make scan-flush-top``: 22 chains, 25,948 flops, all patterns out as expected, on ``6_final.v`` with the partition's netlist.
+- ``make trunk-share-top``: FAIL, ``core_clk`` 93.4% (6,509.5 of 6,968.4 um) and ``fabric_clk`` 91.9% (1,019.6 of 1,110.0 um) on M6 and M7; by layer M2 28.8, M3 272.8, M4 145.7, M5 101.2, M6 3,803.5, M7 3,725.6, M8 0.8 um. Skew and insertion, placement estimate: ``core_clk`` 434.8 to 554.4 ps, ``fabric_clk`` 248.3 to 355.4 ps.
+- ``make flat-timing``: FAIL, setup -191.7 ps at SS (427 of 58,058 paths), hold -43.8 ps at FF (274 of 57,998), with the four partitions' netlists and SPEFs; the script's own annotation check fails on 20 top input pins without parasitics and its constraint check on 22 unconstrained scan endpoints.
+
+Not done
+--------
+
+- The ECO round's result, and so a sign-off of a repaired top.
+- The cause of the gate-level stress failure.
+- The clock tree's routed latency (134 ps above its estimate), the 67 ps between the west and east partitions' clock pins, the clock nets on M8, the n-well taps and the top's IR drop.
