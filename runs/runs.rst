@@ -211,11 +211,31 @@ A dash is a figure that the stage does not give.
      - ltm_top/05_rebuild_and_route.rst
    * - top-final-1
      - ltm_top
-     - top-route-2 finalized without the ECO, GDS, whole sign-off: SIGNOFF FAIL (structure, crossings, electrical, slack, clocks, routing, lvs, ir, gatesim; see the record), project checks
+     - top-route-2 finalized without the ECO, GDS, whole sign-off: SIGNOFF FAIL (gatesim, structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical; levels open), project checks
      - -135.5 (signoff)
      - -280.6
-     - -55.9 (FF)
+     - -55.9 (FF), -95.2 (shift, SS)
      - -
-     - see the record
+     - 246 (drc, 327 windows)
      - 7,837.2
+     - ltm_top/05_rebuild_and_route.rst
+   * - top-eco-1
+     - ltm_top
+     - ECO round on top-route-2's extraction with the final views: slew and hold repair, then detailed placement failed (DPL-0036, 261 hold buffers)
+     - -138.4 (before the round)
+     - -297.7
+     - -64.7 (before the round)
+     - -
+     - -
+     - -
+     - ltm_top/05_rebuild_and_route.rst
+   * - top-cfg-1
+     - ltm_top
+     - ``signoff run --only crossings,structure`` on top-final-1 with the crossings and unread inputs listed: both pass (SIGNOFF PARTIAL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - ltm_top/05_rebuild_and_route.rst

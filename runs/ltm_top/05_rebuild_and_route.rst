@@ -44,7 +44,13 @@ First pass without the ECO (run top-final-1)
 --------------------------------------------
 
 The ECO round (``flow/ltm_top/eco.tcl``) reads the final views and the extracted routes, and opened at setup -138.4 ps, hold -64.7 ps; its slew repair with a 20 ps margin found 2,774 violations and inserted 3,172 buffers and resized 1,184 cells, and its hold repair inserted 1,822 buffers.
-It had not reached its incremental route when this pass was signed off.
+Detailed placement then failed (run top-eco-1)::
+
+    [INFO DPL-0034] Detailed placement failed on the following 261 instances:
+    [INFO DPL-0035]  hold62784
+    [ERROR DPL-0036] Detailed placement failed.
+
+All 261 are hold buffers. Not yet traced; one candidate is that ``remove_fillers`` clears the filler cells but not the decaps that ``route.tcl`` placed with them (33,049 um2 of fill and decap in all), which leaves the repair little free room at 75.8% utilization.
 The first pass was therefore finalized from the routed database (``make ltm_top-final ltm_top-gds LTM_TOP_FINAL_FROM=5_2_route``).
 The GDS merge first stopped on the memory, which has no GDS in the kit; the top's rule now passes ``GDS_ALLOW_EMPTY`` as the platform does for the partition.
 
@@ -97,6 +103,12 @@ Failed checks, with their first lines::
     FAIL  lvs          fail wells: 3208 n-wells reach no tap
     FAIL  ir           fail drop/VDD: 3.51 %, drop/VSS: 3.5356 % (at most 2.5)
     FAIL  gatesim      fail final/test=stress: CHECK FAILED (core cycle 80929): pipe 2: previous grid of epoch 5 has unresolved curves
+    FAIL  drc          fail rule/M6.W.2: 246 of 'Max. vertical width of M6 : 640nm' at (163.50, 202.65) in ltm_top ... (327 of 1634 windows)
+    OPEN  levels       fail ltm_pipe: build/signoff/ltm_pipe/report.json says OPEN
+
+Verdict: ``SIGNOFF FAIL ltm_top (not signed off): 18 passed; failed: gatesim, structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical; open: levels``, 87 minutes, most of it in ``drc`` (5,197 s for 327 windows; 98,390 markers in 23 rules that stock blocks break too are not judged).
+Recorded figures (``runs/signoff.csv``): 29,546 synthesized cells, cell area 7,837.2 um2, wire 787,670 um, power 291.7 mW, setup slack -135.5 ps, hold slack -95.2 ps.
+The M6 width markers lie in the spine east of the staging memories and were not traced to their shapes.
 
 The structure and crossings misses were gaps in the configuration, not in the design: the two AHB inputs that the slave does not read are listed under ``[[allow]]``, and the register access between the AHB slave and the register file (a request and acknowledge through two-flop synchronizers, the address, data and read data held while it is open), the scan inputs into the partitions and the raw reset into each partition's own synchronizer are listed as crossings, each with its reason.
 ``signoff run signoff/ltm_top.toml --only crossings,structure`` with that configuration: ``structure`` 7 of 7 and ``crossings`` 8 of 8 passed (SIGNOFF PARTIAL, run top-cfg-1).
@@ -104,6 +116,8 @@ The whole run's verdict was taken before those entries and before the pending ro
 
 The gate-level failure is the same from every start state (three seeds and all ones), at the same cycle, on the final netlist only: the synthesized netlist passes the stress test, and ``equiv`` and ``rtl`` pass.
 It was not traced in this session.
+The first message comes from the bench's scoreboard (``previous_alt`` in ``tb/ltm_top_tb.sv``), which keeps more than one candidate set of curves for a grid when a curve write and a blend start meet closely, and fails when it later cannot tell which one the design took; the later messages follow from that epoch.
+So the failure may be the bench's and not the netlist's, with the routed clock tree shifting the crossing by a cycle; that is a reading of the bench's code, not a finding.
 
 Project checks on this pass
 ---------------------------
@@ -116,6 +130,6 @@ Project checks on this pass
 Not done
 --------
 
-- The ECO round's result, and so a sign-off of a repaired top.
+- A working ECO round (run top-eco-1 stopped in detailed placement), and so a sign-off of a repaired top.
 - The cause of the gate-level stress failure.
 - The clock tree's routed latency (134 ps above its estimate), the 67 ps between the west and east partitions' clock pins, the clock nets on M8, the n-well taps and the top's IR drop.

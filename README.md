@@ -29,7 +29,7 @@ Figures name the run that made them; the commit is the one that added the run re
 | Channels | at most 12 um | | 11.98 um | top-place-4 |
 | Static IR drop | 0.5% / 2.5% | 0.44% (VDD), 0.31% (VSS) | 3.51% (VDD), 3.54% (VSS), open | pipe-final-2, top-final-1 |
 | Slew | 80 ps | 2 pins over at SS, worst 91.2 ps, open | 4,774 pins over at SS, worst 513 ps, open | pipe-final-3, top-final-1 |
-| DRC, LVS (sign-off's own) | clean | pass (DRC on 59 of 294 windows) | not run | pipe-final-2 |
+| DRC, LVS (sign-off's own) | clean | pass (DRC on 59 of 294 windows) | DRC 246 markers of M6.W.2 (327 of 1,634 windows), LVS 3,208 n-wells without tap, open | pipe-final-3, top-final-1 |
 | Clock wire above the leaf buffers on trunk layers | 95% | 85.7% on the final layout, open | 93.4% (`core_clk`), 91.9% (`fabric_clk`), open | `make trunk-share-pipe` (pipe-final-2), `trunk-share-top` (top-final-1) |
 | Bench, coverage, mutants | pass | pass | pass | `make ci` |
 | Four-state reset simulation | no unknown control output | | clean | `make reset-xcheck` |
