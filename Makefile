@@ -51,7 +51,7 @@ ci: model-test reset-xcheck bench ltm_pipe-place check-floorplan check-floorplan
 # runs, and the target fails if any of them failed.
 SIGNOFF_THREADS := 8
 SIGNOFF_PROJECT_CHECKS := check-floorplan reset-xcheck slvt-share-pipe slvt-share-top trunk-share-pipe \
-  trunk-share-top scan-flush-pipe scan-flush-top flat-timing
+  trunk-share-top scan-flush-pipe scan-flush-top flat-timing well-taps-pipe well-taps-top ir-partitions
 signoff:
 	rc=0; \
 	$(MAKE) LTM_PIPE_CORES=$(SIGNOFF_THREADS) ltm_pipe || rc=1; \

@@ -239,3 +239,53 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/05_rebuild_and_route.rst
+   * - pipe-eco-3
+     - ltm_pipe
+     - last ECO round, the slew net's driver upsized by hand, on pipe-final-3's ``5_3_eco``; stopped after the router's first pass (586 violations, from the tree's non-default rules)
+     - -
+     - -
+     - -
+     - -
+     - 586 (router)
+     - -
+     - ltm_pipe/07_hand_eco.rst
+   * - pipe-eco-4
+     - ltm_pipe
+     - the same round with the non-default rules taken off before routing: 0 violations after two passes
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - ltm_pipe/07_hand_eco.rst
+   * - pipe-final-4
+     - ltm_pipe
+     - final database, GDS and views of pipe-eco-4, whole sign-off: SIGNOFF FAIL on the stale pending row of the slew pins only
+     - +4.3 (signoff)
+     - 0
+     - +25.9 (SS), +9.1 (FF)
+     - 0
+     - 0 (drc, 59 windows)
+     - 5,963.5
+     - ltm_pipe/07_hand_eco.rst
+   * - pipe-final-5
+     - ltm_pipe
+     - whole sign-off of pipe-final-4's layout with the row removed and the bench's stress-test fix: SIGNOFF PASS
+     - +4.3 (signoff)
+     - 0
+     - +25.9 (SS), +9.1 (FF)
+     - 0
+     - 0 (drc, 59 windows)
+     - 5,963.5
+     - ltm_pipe/07_hand_eco.rst
+   * - top-route-3
+     - ltm_top
+     - second pass from the power grid: M5 to M8 stacks of four cut rows, density 0.45, crossings kept off the die's edges, trunk and branches round the memories, tree, global route, detailed route with M2 to M7
+     - -401.4 (global routes)
+     - -16,827
+     - -240.0 (global routes)
+     - 147
+     - -
+     - -
+     - ltm_top/06_second_pass.rst

@@ -37,6 +37,19 @@ proc flat::finish {} {
   exit $code
 }
 
+proc direction_of_port {port} {
+  return [get_property $port direction]
+}
+
+# a port's net carries the port's name in these netlists
+proc input_port_has_loads {port} {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    return 0
+  }
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+
 proc flat::fail {message} {
   puts "flat_timing: FAIL $message"
   lappend flat::failures $message
@@ -192,6 +205,7 @@ proc flat::run {} {
   set lines [capture annotation { report_parasitic_annotation -report_unannotated }]
   set section ""
   set dangling 0
+  set unread 0
   set missing {}
   foreach line $lines {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
@@ -201,8 +215,12 @@ proc flat::run {} {
     } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
       incr listed($section)
       set pin [get_pins -quiet $name]
+      set port [get_ports -quiet $name]
       if {$pin ne "" && [$pin net] eq "NULL"} {
         incr dangling
+      } elseif {$port ne "" && [direction_of_port $port] eq "input" && ![input_port_has_loads $port]} {
+        # an input that the design never reads has no wire
+        incr unread
       } else {
         dict incr missing [side_of_name $name]
       }
@@ -222,19 +240,39 @@ proc flat::run {} {
       fail "annotation: $counted($section) $kind drivers counted, $listed($section) listed"
     }
   }
-  note "annotation: pins without parasitics by side {$missing}, $dangling dangling outputs"
+  note "annotation: pins without parasitics by side {$missing}, $dangling dangling outputs, $unread unread inputs"
   dict for {where count} $missing {
     if {$where eq "top" && $flat::top_unannotated} continue
     fail "annotation: $count pins in $where without parasitics"
   }
 
   # unconstrained endpoints
+  # An endpoint reached only from an unclocked port under set_max_delay (the scan chains' first flops in
+  # function mode) is listed as unconstrained, so each listed endpoint is accepted when its worst path has a
+  # finite required time.
   set lines [capture unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }]
+  set bounded 0
+  set open_ends {}
   foreach line $lines {
-    if {[regexp {^Warning: There (?:is|are) (.*)\.$} $line -> what]} {
+    if {[regexp {^Warning: There (?:is|are) \d+ unconstrained endpoints?\.$} $line]} {
+      continue
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+      if {[llength $paths] && [[lindex $paths 0] slack] < 1e20} {
+        incr bounded
+      } else {
+        lappend open_ends $name
+      }
+    } elseif {[regexp {^Warning: There (?:is|are) (.*)\.$} $line -> what]} {
       fail "constraints: $what"
+    } elseif {$line ne ""} {
+      fail "constraints: unparsed line '$line'"
     }
   }
+  if {[llength $open_ends]} {
+    fail "constraints: [llength $open_ends] unconstrained endpoints ([lindex $open_ends 0] and others)"
+  }
+  note "constraints: $bounded endpoints bounded by a path delay only"
   note "endpoints checked"
 
   # path groups by the side each path starts and ends on

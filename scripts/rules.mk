@@ -44,3 +44,18 @@ trunk-share-top:
 	python3 scripts/trunk_share.py $(CHECKS_TOP_TREE) $(call checks_route,$(CHECKS_TOP_TREE)) \
 	  --layers M6 M7 --signal-layers M2-M7 --sdc constraints/ltm_top_func.sdc $(CHECKS_LIBS) \
 	  --lib $(CHECKS_PIPE_BUILD)/views/ltm_pipe_SS.lib --partition ltm_pipe --threads $(CHECKS_THREADS)
+
+# n-wells against taps through both levels, in place of sign-off's well check, which counts the
+# partition's n-wells but not its taps; no prerequisite, so the check never starts a GDS run
+.PHONY: well-taps-pipe well-taps-top well-taps-fails
+CHECKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+well-taps-pipe:
+	$(CHECKS_PYTHON) scripts/well_taps.py $(CHECKS_PIPE_BUILD)/6_final.gds
+
+well-taps-top:
+	$(CHECKS_PYTHON) scripts/well_taps.py $(CHECKS_TOP_BUILD)/6_final.gds
+
+well-taps-fails:
+	$(CHECKS_PYTHON) tests/well_taps_fails.py --work build/checks/well_taps_fails \
+	  $(if $(wildcard $(CHECKS_TOP_BUILD)/6_final.gds),--gds $(CHECKS_TOP_BUILD)/6_final.gds)

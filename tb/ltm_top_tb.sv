@@ -416,12 +416,26 @@ module ltm_top_tb;
     return q;
   endfunction
 
-  function automatic int previous_alt(int p, int q, int e);
-    if (ep_resolved[p][q] >= 0) return ep_resolved[p][q];
-    if (ep_nalt[p][q] > 1) begin
-      fail($sformatf("pipe %0d: previous grid of epoch %0d has unresolved curves", p, e));
+  // alternative of epoch e for candidate a; a blend with one curve set keeps the alternatives
+  // of the previous grid it read, which no frame may have shown before the next grid went live
+  function automatic int epoch_alt(int p, int e, int a);
+    int at;
+    at = e;
+    while (at >= 0 && ep_kind[p][at] == EP_GRID) begin
+      if (ep_resolved[p][at] >= 0) return ep_resolved[p][at];
+      if (ep_nalt[p][at] > 1) return a;
+      at = epoch_previous(p, at);
     end
     return 0;
+  endfunction
+
+  function automatic int previous_alt(int p, int q, int e, int alt);
+    if (ep_resolved[p][q] >= 0) return ep_resolved[p][q];
+    if (ep_nalt[p][e] <= 1) return alt;
+    if (epoch_alt(p, q, 0) != epoch_alt(p, q, 1)) begin
+      fail($sformatf("pipe %0d: previous grid of epoch %0d has unresolved curves", p, e));
+    end
+    return epoch_alt(p, q, 0);
   endfunction
 
   // walk back to a known grid, then blend forward
@@ -442,7 +456,7 @@ module ltm_top_tb;
       n++;
       q = epoch_previous(p, at);
       if (q < 0 || ep_kind[p][q] != EP_GRID) break;
-      at_alt = previous_alt(p, q, at);
+      at_alt = previous_alt(p, q, at, at_alt);
       at = q;
     end
     for (int i = n - 1; i >= 0; i--) begin
@@ -452,7 +466,7 @@ module ltm_top_tb;
       if (q < 0 || ep_kind[p][q] != EP_GRID) begin
         ep_content[p][at][at_alt] = ep_raw[p][at];
       end else begin
-        ep_content[p][at][at_alt] = blend_grid(ep_content[p][q][previous_alt(p, q, at)], ep_raw[p][at],
+        ep_content[p][at][at_alt] = blend_grid(ep_content[p][q][previous_alt(p, q, at, at_alt)], ep_raw[p][at],
                                                ep_curve[p][at][at_alt], ep_mx[p][at], ep_my[p][at]);
       end
     end
@@ -724,13 +738,12 @@ module ltm_top_tb;
       if (ep_kind[p][e] == EP_GRID && ep_nalt[p][e] == 0) begin
         epoch_set_curves(p, e, cycle - BLEND_CYCLES, 1'b0);
       end
-      alts = (ep_kind[p][e] == EP_GRID) ? ep_nalt[p][e] : 1;
-      if (ep_resolved[p][e] >= 0) alts = 1;
+      alts = (epoch_alt(p, e, 0) != epoch_alt(p, e, 1)) ? 2 : 1;
       for (int a = 0; a < alts; a++) begin
         for (int k = 0; k < cfg_count; k++) begin
           if (n < CAND) begin
             ctx_epoch[p][slot][n] = e;
-            ctx_alt[p][slot][n] = (ep_resolved[p][e] >= 0) ? ep_resolved[p][e] : a;
+            ctx_alt[p][slot][n] = epoch_alt(p, e, a);
             ctx_gid[p][slot][n] = epoch_content(p, e, ctx_alt[p][slot][n]);
             ctx_cfg[p][slot][n] = cfgs[k];
             ctx_alive[p][slot][n] = 1'b1;
@@ -2070,6 +2083,8 @@ module ltm_top_tb;
   longint  read_bits_checked;
 
   always @(negedge fabric_clk) begin
+    // both domains draw from one random stream; on a shared falling edge the core side goes first
+    #0;
     // a clock that starts at 1 in a random start falls at time 0, which is not a cycle
     if ($realtime > 0) begin
       fabric_cycle++;

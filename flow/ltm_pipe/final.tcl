@@ -1,5 +1,5 @@
 source flow/ltm_pipe/settings.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_eco.odb
 
 # every row is filled before routing, in route.tcl
 global_connect

@@ -21,7 +21,7 @@ LTM_PIPE_TIMING := $(wildcard constraints/ltm_pipe_*.sdc) flow/common/automotive
 LTM_PIPE_STAMP = STAMP_VALUES="$(LTM_PIPE_CORES) $(LTM_PIPE_DONT_USE)" flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: ltm_pipe ltm_pipe-synth ltm_pipe-floorplan ltm_pipe-place ltm_pipe-report ltm_pipe-check \
-  ltm_pipe-stitch ltm_pipe-cts ltm_pipe-grt ltm_pipe-route ltm_pipe-eco ltm_pipe-eco2 ltm_pipe-final ltm_pipe-gds ltm_pipe-summary \
+  ltm_pipe-stitch ltm_pipe-cts ltm_pipe-grt ltm_pipe-route ltm_pipe-eco ltm_pipe-eco-hand ltm_pipe-final ltm_pipe-gds ltm_pipe-summary \
   ltm_pipe-views ltm_pipe-views-early ltm_pipe-handoff ltm_pipe-scan-flush ltm_pipe-image ltm_pipe-clean FORCE
 
 # ltm_pipe-place includes the checks, so that a run through placement fails on them
@@ -36,7 +36,7 @@ ltm_pipe-cts: $(LTM_PIPE_BUILD)/4_cts.odb
 ltm_pipe-grt: $(LTM_PIPE_BUILD)/5_1_grt.odb
 ltm_pipe-route: $(LTM_PIPE_BUILD)/5_2_route.odb
 ltm_pipe-eco: $(LTM_PIPE_BUILD)/5_3_eco.odb
-ltm_pipe-eco2: $(LTM_PIPE_BUILD)/5_4_eco.odb
+ltm_pipe-eco-hand: $(LTM_PIPE_BUILD)/5_4_eco.odb
 ltm_pipe-final: $(LTM_PIPE_BUILD)/6_final.odb
 ltm_pipe-gds: $(LTM_PIPE_BUILD)/6_final.gds
 ltm_pipe-summary: $(foreach stage,4_cts 5_1_grt 6_final,$(foreach corner,SS FF,$(LTM_PIPE_BUILD)/reports/summary_$(stage)_$(corner).rpt))
@@ -84,10 +84,11 @@ $(eval $(call ltm_pipe_stage,cts_repair,$(LTM_PIPE_BUILD)/4_1_cts.odb,$(LTM_PIPE
 $(eval $(call ltm_pipe_stage,grt,$(LTM_PIPE_BUILD)/4_cts.odb,$(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_1_grt.odb))
 $(eval $(call ltm_pipe_stage,route,$(LTM_PIPE_BUILD)/5_1_grt.odb,,5_2_route.odb))
 $(eval $(call ltm_pipe_stage,eco,$(LTM_PIPE_BUILD)/5_2_route.odb,$(LTM_PIPE_BUILD)/spef/5_2_route.spef $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_3_eco.odb))
-$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_3_eco.odb,,6_final.odb))
-# A second, narrow round on the first one's extraction, off the chain: with no reach it left 512
-# routing violations after 64 iterations (run pipe-eco-2).
-$(eval $(call ltm_pipe_stage,eco_slew,$(LTM_PIPE_BUILD)/5_3_eco.odb,$(LTM_PIPE_BUILD)/spef/5_3_eco.spef flow/ltm_pipe/eco.tcl $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_4_eco.odb))
+# The last round upsizes the drivers of the first round's slew misses by hand, read on its
+# extraction. (A repair_design round there, with no reach, left 512 routing violations after 64
+# iterations: run pipe-eco-2.)
+$(eval $(call ltm_pipe_stage,eco_hand,$(LTM_PIPE_BUILD)/5_3_eco.odb,$(LTM_PIPE_BUILD)/spef/5_3_eco.spef $(LTM_PIPE_TIMING) flow/ltm_pipe/corners.tcl,5_4_eco.odb))
+$(eval $(call ltm_pipe_stage,final,$(LTM_PIPE_BUILD)/5_4_eco.odb,,6_final.odb))
 
 # the routed wires extracted in a session of their own, as the extraction drops the router's patches
 $(LTM_PIPE_BUILD)/spef/%.spef: $(LTM_PIPE_BUILD)/%.odb flow/ltm_pipe/extract.tcl

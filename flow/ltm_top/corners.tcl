@@ -56,10 +56,16 @@ proc route_layers {} {
   set_routing_layers -signal M2-M8 -clock M6-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   set_global_routing_layer_adjustment M8 1.0
+  # The partition's blockage starts 1.08 um inside its outline. Closed only over the outline, the strips left
+  # open at the die's edges drew 75 pixel crossings down them on M2 to M4 (up to 261 um, run top-route-2),
+  # so each box reaches 1.2 um further east and west, within the die.
+  set die [[ord::get_db_block] getDieArea]
+  set edge [ord::microns_to_dbu 1.2]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "ltm_pipe"} continue
     set bbox [$inst getBBox]
-    set box [lmap dbu [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] { ord::dbu_to_microns $dbu }]
+    set box [lmap dbu [list [expr {max([$die xMin], [$bbox xMin] - $edge)}] [$bbox yMin] \
+      [expr {min([$die xMax], [$bbox xMax] + $edge)}] [$bbox yMax]] { ord::dbu_to_microns $dbu }]
     foreach layer {M2 M3 M4 M5 M6} {
       set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
     }

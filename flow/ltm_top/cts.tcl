@@ -83,7 +83,16 @@ set trunk_limit 100.0
 lassign [pin_center [$block findBTerm core_clk]] port_x port_y
 set root(core_clk) [insert_stage $clock [loads_of $clock] BUFx24_ASAP7_75t_L core_clk_port_buffer [expr {$port_x + 3}] $port_y]
 set sinks [loads_of $root(core_clk)]
-set hub [repeated_path $root(core_clk) [expr {$port_x + 3}] $port_y $center $middle $trunk_limit core_clk_spine]
+# The port stands in line with the staging memories, and a trunk drawn straight across them met detours on
+# M6, the only horizontal layer over a memory (172 ps for one 81 um stage, run top-route-2). It runs along
+# the port's row past the memories' east edge, then to the hub.
+set memory_east 0
+foreach memory $memories {
+  set memory_east [expr {max($memory_east, [[$memory getBBox] xMax] / 1000.0)}]
+}
+set bend_x [expr {$memory_east + 8}]
+set bend [repeated_path $root(core_clk) [expr {$port_x + 3}] $port_y $bend_x $port_y $trunk_limit core_clk_west]
+set hub [repeated_path $bend $bend_x $port_y $center $middle $trunk_limit core_clk_spine]
 foreach sink $sinks {
   $sink disconnect
   $sink connect $hub
@@ -100,14 +109,16 @@ lassign [pin_center [$block findBTerm fabric_clk]] x y
 insert_stage $net [loads_of $net] BUFx24_ASAP7_75t_L fabric_clk_port_buffer [expr {$x + 3}] $y
 
 # Partition branches
-# From the hub, a buffer in line with each column of partitions for each of its two pins, so that the four
-# pins are clocked alike and each pin is driven over half the spine's height.
+# From the hub, a repeated branch to each partition's pin, ending beside the pin at the spine's edge, so that
+# the four branches are alike in length. A branch that ended in the spine's middle beside a western pin ran
+# across the memories and came 67 ps later than the eastern ones (run top-route-2).
 set branch_inputs {}
 foreach pin $pipe_pins {
-  set x [lindex [pin_center $pin] 0]
+  lassign [pin_center $pin] x y
+  set y [expr {$y < $middle ? $y + 3 : $y - 3}]
   set name pipe_clock_[[$pin getInst] getName]
-  $pin connect [insert_stage $hub {} BUFx24_ASAP7_75t_L $name $x $middle]
-  lappend branch_inputs [[$block findInst $name] findITerm A]
+  $pin connect [repeated_path $hub $center $middle $x $y $trunk_limit $name]
+  lappend branch_inputs [[$block findInst ${name}_1] findITerm A]
 }
 
 # leaf buffers: buffers that clock registers with only buffers above them

@@ -37,6 +37,118 @@ set before [snapshot $block]
 remove_fillers
 route_layers
 global_route -start_incremental -allow_congestion
+
+# Clock gates
+# Synthesis maps every gate to ICGx1, and the repair leaves clock nets alone. At global route the register
+# file's gate drove 28 fF to its subtree at 442 ps (run top-route-3), so each gate whose output is slow on
+# the routed wires takes the smallest size that brings it under the limit.
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set gate_slew 40.0
+set resized_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]} continue
+  set pin [get_pins [$inst getName]/GCLK]
+  set before_slew [get_property $pin slew_max]
+  if {$before_slew <= $gate_slew} continue
+  foreach larger [lrange $gate_sizes [expr {[lsearch $gate_sizes $size] + 1}] end] {
+    replace_cell [get_cells [$inst getName]] ${larger}_ASAP7_75t_$vt
+    if {[get_property $pin slew_max] <= $gate_slew} break
+  }
+  puts [format "eco: %s %s -> %s, output slew %.1f -> %.1f ps" [$inst getName] $size \
+    [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}] $before_slew [get_property $pin slew_max]]
+  incr resized_gates
+}
+puts "eco: $resized_gates clock gates resized"
+
+# Clock balance on the routed wires
+# The tree was balanced on estimated wires. On the routed ones the partitions' registers and the top's
+# drifted apart (west partitions 67 ps after the east ones, the top's registers 52 ps before the west
+# partitions, run top-route-2), so stages go ahead of whichever branch is early, with the view's insertion
+# delay added to each partition's pin as in the tree's own balance.
+set view [open $pipe_views/ltm_pipe_SS.lib]
+set text [read $view]
+close $view
+set inside 0.0
+foreach type {min max} {
+  set start [string first "timing_type : ${type}_clock_tree_path" $text]
+  regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([\d.]+)"\)} $text -> value
+  set inside [expr {$inside + $value / 2.0}]
+}
+
+proc routed_clock {} {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend values [expr {[lindex [dict values $corners] 0] * 1e12}]
+  }
+  set result [dict create registers [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "ltm_pipe"} continue
+    set pin [get_pins [$inst getName]/core_clk]
+    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+    dict set result [$inst getName] [expr {[lindex [dict values $corners] 0] * 1e12 + $::inside}]
+  }
+  return $result
+}
+
+# the net where the register tree and the partitions' branches part
+set dbu [$block getDbUnitsPerMicron]
+set hub ""
+foreach inst [$block getInsts] {
+  if {[regexp {^core_clk_spine_(\d+)$} [$inst getName] -> index] && ($hub eq "" || $index > $hub_index)} {
+    set hub [[$inst findITerm Y] getNet]
+    set hub_index $index
+  }
+}
+proc clock_loads {net} {
+  return [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] {}]
+}
+set register_loads {}
+foreach iterm [clock_loads $hub] {
+  if {![string match pipe_clock_* [[$iterm getInst] getName]]} {
+    lappend register_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+
+set arrivals [routed_clock]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+puts "eco: clock before balance [join [lmap {key value} $arrivals { format {%s %.1f} $key $value }] {, }] ps"
+# a BUFx24 beside the next one adds about 12 ps at SS on the routed tree (34.5 ps for three, run top-route-2)
+set stage_delay 12.0
+set added 0
+dict for {key value} $arrivals {
+  set stages [expr {int(round(($target - $value) / $stage_delay))}]
+  for {set index 0} {$index < $stages} {incr index} {
+    if {$key eq "registers"} {
+      set loads $register_loads
+      set near [[$hub getFirstOutput] getInst]
+    } else {
+      set branch [[[$block findInst $key] findITerm core_clk] getNet]
+      set first [[$branch getFirstOutput] getInst]
+      while {1} {
+        set upstream [[$first findITerm A] getNet]
+        set driver [[$upstream getFirstOutput] getInst]
+        if {![string match pipe_clock_u_pipe* [$driver getName]]} break
+        set first $driver
+      }
+      set loads [list [$first getName]/A]
+      set near $first
+    }
+    lassign [$near getLocation] x y
+    set buffer [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx24_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_balance_${key}_$index -net_name clock_balance_${key}_$index]]
+    if {$key eq "registers"} {
+      set register_loads [list $buffer/A]
+    }
+    incr added
+  }
+}
+puts "eco: $added clock balance stages"
+if {$added} {
+  read_built_constraints [list apply_spef $spef]
+  puts "eco: clock after balance (new nets unextracted) [join [lmap {key value} [routed_clock] { format {%s %.1f} $key $value }] {, }] ps"
+}
+
 # new and rerouted nets come back longer than the estimate, so slew is repaired with a margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -verbose
@@ -100,8 +212,30 @@ filler_placement -prefix FILL_ $fill
 global_connect
 check_placement -verbose
 
+# the global router's M8 guides above M7 ones are dropped for the detailed router, as in route.tcl
+set dropped 0
+foreach net [$block getNets] {
+  set below {}
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq "M7"} {
+      set box [$guide getBox]
+      lappend below [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ne "M8"} continue
+    set box [$guide getBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ni $below} {
+      error "eco: [$net getName] has an M8 guide without an M7 guide below it"
+    }
+    odb::dbGuide_destroy $guide
+    incr dropped
+  }
+}
+puts "eco: $dropped M8 guides dropped"
+
 # a pin left without access stops the router; its nets are unrouted too and it runs again
-route_layers
+set_routing_layers -signal M2-M7 -clock M6-M7
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
       -droute_end_iter 64 -verbose 1]}]} {

@@ -21,7 +21,9 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch $m8_pitch -off
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+# Full via arrays left M6 pads as tall as the M8 straps (1.54 um), over the deck's 0.64 um maximum (M6.W.2), so
+# these stacks keep four rows of cuts.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 4 -max_columns 2
 # the deck wants wider cut spacing on the upper vias than pdngen's default arrays give
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -127,7 +127,9 @@ foreach port [get_ports {pix_in_* pix_out_*}] {
 }
 puts "pixel crossings: [llength [get_ports {pix_in_* pix_out_*}]] port buffers, $count repeaters"
 
-global_placement -timing_driven -density 0.60
+# At 0.60 the logic gathered in the middle of the spine (84% in 20 um squares after routing, against under 25%
+# in most of it), and the ECO's hold buffers found no site there.
+global_placement -timing_driven -density 0.45
 
 estimate_parasitics -placement
 repair_design

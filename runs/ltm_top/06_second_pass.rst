@@ -1,0 +1,56 @@
+Second pass of the top: grid, density, crossings, trunk and ECO (run top-route-3)
+==================================================================================
+
+8 threads, from the power grid on, on the partition's early views; the ECO and later stages on the final views of run pipe-final-4.
+
+Causes found in the first pass
+------------------------------
+
+Each change below answers a miss of run top-final-1 or run top-eco-1 whose cause was read from the layout or the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss in the first pass
+     - Cause
+     - Change
+   * - DRC M6.W.2, 246 markers (327 of 1,634 windows)
+     - pdngen's full via arrays from the M5 straps to the M8 straps left M6 pads 1.54 um tall, against 0.64 um; 1,590 such pads in the grid
+     - the stacks keep four rows of cuts: tallest M6 pad 0.396 um, none over 0.64 um (read from the database)
+   * - ECO stopped in detailed placement, 261 of 1,822 hold buffers without a site
+     - after routing the middle of the spine held 84% cells in 20 um squares, most of the spine under 25%
+     - global placement density 0.45 instead of 0.60
+   * - slew up to 539 ps on pixel crossings, setup -135.5 ps on ``pix_in_valid[1]``
+     - the partition's blockage starts 1.08 um inside its outline, and 75 crossings ran down the open strips at the die's east and west edges on M2 to M4, up to 261 um (``net263`` to ``u_pipe2/pix_in_rgb[47]``: 134 um of M3 at x = 0.3 um)
+     - the global-route blockage of M2 to M6 reaches 1.2 um beyond each partition's east and west edges, within the die
+   * - 42 clock nets with wire on M8
+     - M8 is in the router's range only so that the global router keeps M7 open over the partitions
+     - the detailed router's range is M2 to M7; the global router's seven M8 guides above M7 guides at north-edge ports are dropped first
+   * - west partitions' clock pins 67 ps after the east ones; one 81 um trunk stage of 172 ps
+     - the trunk and the west branches were drawn straight across the staging memories, where M6 is the only horizontal layer
+     - the trunk runs along the port's row past the memories' east edge before turning to the hub, and each partition's branch is a repeated path from the hub to a buffer 3 um from its pin
+   * - top registers 52 ps before the west partitions' registers after routing
+     - the tree was balanced on estimated wires
+     - the ECO balances the partitions' branches and the register tree on the extracted wires (stages of about 12 ps)
+   * - clock transition 90.5 ps at TT
+     - every clock gate is an ICGx1; the repair leaves clock nets alone
+     - the ECO sizes each gate whose output is over 40 ps at SS (ICGx2 to ICGx5)
+
+Before the run, the ECO's new steps were tried on the first pass's routed database (not committed as a run): the balance added 16 stages, and all 19 clock gates were sized up (for example ``u_regfile.u_set_clock_gate.u_icg`` to ICGx3, 95.1 to 37.3 ps).
+
+Tree and global route
+---------------------
+
+The tree's balance on estimated wires, and the global route::
+
+    cts: registers 571.3 ps, partitions' registers 558.4 ps (560.1, 557.0, 559.9, 556.7)
+    worst slack max -27.5    (after the tree's repair)
+    M6  1 / 0 / 118
+    M7  1 / 1 / 28
+    Total overflow 147
+    worst slack max -401.4
+    worst slack min -240.0
+
+The global route's overflow lies inside the partitions' outlines, as in the first pass; none is in the spine.
+Its worst setup path, ``u_regfile.step_y[0][4]`` to ``u_regfile.access_read_data[4]``, is launched through the register file's clock gate ``u_regfile.u_set_clock_gate.u_icg``, an ICGx1 driving 28 fF at 442 ps: the launching clock arrives at 982 ps, the capturing one at 600 ps. That is the case the ECO's gate sizing is for.
+A session that read the written guides back instead of routing again gave -3.8 ps and -55.2 ps on the same database; only the router's own estimate shows the long gate net, and the extracted wires decide.
