@@ -289,3 +289,23 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/06_second_pass.rst
+   * - top-eco-2
+     - ltm_top
+     - ECO round on top-route-3 with clock-gate sizing and clock balance; stopped in detailed placement on one hold buffer inside a fence (DPL-0036)
+     - -382.9 (before the round)
+     - -10,830
+     - -229.2 (before the round)
+     - -
+     - 4 shorts (router, before the round)
+     - -
+     - ltm_top/06_second_pass.rst
+   * - top-eco-3
+     - ltm_top
+     - the same round with new cells joined to their fence and a buffer after each gate still slow at ICGx5: legalized, 49,773 nets rerouted
+     - -382.9 (before the round)
+     - -10,830
+     - -229.2 (before the round)
+     - -
+     - -
+     - -
+     - ltm_top/06_second_pass.rst

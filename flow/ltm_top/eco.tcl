@@ -57,6 +57,17 @@ foreach inst [$block getInsts] {
   puts [format "eco: %s %s -> %s, output slew %.1f -> %.1f ps" [$inst getName] $size \
     [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}] $before_slew [get_property $pin slew_max]]
   incr resized_gates
+  # a gate far from its subtree stays slow at its largest size, so a buffer beside it takes the net
+  if {[get_property $pin slew_max] > $gate_slew} {
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [get_full_name [insert_buffer -load_pins $loads -buffer_cell BUFx24_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_gate_drive -net_name clock_gate_drive]]
+    puts [format "eco: %s drives its net through %s, slew %.1f ps at the gate, %.1f ps at the buffer" \
+      [$inst getName] $buffer [get_property $pin slew_max] [get_property [get_pins $buffer/Y] slew_max]]
+  }
 }
 puts "eco: $resized_gates clock gates resized"
 
@@ -110,38 +121,55 @@ foreach iterm [clock_loads $hub] {
 }
 
 set arrivals [routed_clock]
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 puts "eco: clock before balance [join [lmap {key value} $arrivals { format {%s %.1f} $key $value }] {, }] ps"
-# a BUFx24 beside the next one adds about 12 ps at SS on the routed tree (34.5 ps for three, run top-route-2)
-set stage_delay 12.0
+
+# Run top-eco-3 added one stage at a time to whichever branch was earliest, with a tolerance (10 ps) under
+# a stage (12 to 20 ps), so the branches overtook each other until the cap of 24 stages, all about 70 ps
+# later than before; a count of stages from one trial stage overshot by over 100 ps on the first pass's
+# layout, since stages in a row came to about 20 ps each.
+proc add_stage {key index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$key eq "registers"} {
+    set loads $::register_loads
+    set near [[$::hub getFirstOutput] getInst]
+  } else {
+    set first [[[[$block findInst $key] findITerm core_clk] getNet] getFirstOutput]
+    set first [$first getInst]
+    while {1} {
+      set driver [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+      if {![string match pipe_clock_u_pipe* [$driver getName]]} break
+      set first $driver
+    }
+    set loads [list [$first getName]/A]
+    set near $first
+  }
+  lassign [$near getLocation] x y
+  set buffer [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx24_ASAP7_75t_L \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_balance_${key}_$index -net_name clock_balance_${key}_$index]]
+  if {$key eq "registers"} {
+    set ::register_loads [list $buffer/A]
+  }
+}
+# In rounds, one stage for each branch more than one and a half stages behind the latest, measured again
+# after every round; the latest branch never takes one.
 set added 0
-dict for {key value} $arrivals {
-  set stages [expr {int(round(($target - $value) / $stage_delay))}]
-  for {set index 0} {$index < $stages} {incr index} {
-    if {$key eq "registers"} {
-      set loads $register_loads
-      set near [[$hub getFirstOutput] getInst]
-    } else {
-      set branch [[[$block findInst $key] findITerm core_clk] getNet]
-      set first [[$branch getFirstOutput] getInst]
-      while {1} {
-        set upstream [[$first findITerm A] getNet]
-        set driver [[$upstream getFirstOutput] getInst]
-        if {![string match pipe_clock_u_pipe* [$driver getName]]} break
-        set first $driver
-      }
-      set loads [list [$first getName]/A]
-      set near $first
+set stage_delay 20.0
+for {set round 0} {$round < 8} {incr round} {
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set late {}
+  dict for {key value} $arrivals {
+    if {$target - $value > 1.5 * $stage_delay} {
+      lappend late $key
     }
-    lassign [$near getLocation] x y
-    set buffer [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx24_ASAP7_75t_L \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_balance_${key}_$index -net_name clock_balance_${key}_$index]]
-    if {$key eq "registers"} {
-      set register_loads [list $buffer/A]
-    }
+  }
+  if {![llength $late]} break
+  foreach key $late {
+    add_stage $key $added
     incr added
   }
+  set arrivals [routed_clock]
 }
 puts "eco: $added clock balance stages"
 if {$added} {
@@ -154,6 +182,23 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_all 5 10 {}
+
+# New cells inside a fence join it, or the placer must take them out of it: one hold buffer found no
+# site within reach of the north row strip (DPL-0036, run top-eco-2).
+set joined 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [$block findGroup [$region getName]] addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+puts "eco: $joined new cells joined their fence"
 detailed_placement
 
 # Wires of every net on a cell that is new, moved or resized, or that stands within 1 um of one,

@@ -54,3 +54,46 @@ The tree's balance on estimated wires, and the global route::
 The global route's overflow lies inside the partitions' outlines, as in the first pass; none is in the spine.
 Its worst setup path, ``u_regfile.step_y[0][4]`` to ``u_regfile.access_read_data[4]``, is launched through the register file's clock gate ``u_regfile.u_set_clock_gate.u_icg``, an ICGx1 driving 28 fF at 442 ps: the launching clock arrives at 982 ps, the capturing one at 600 ps. That is the case the ECO's gate sizing is for.
 A session that read the written guides back instead of routing again gave -3.8 ps and -55.2 ps on the same database; only the router's own estimate shows the long gate net, and the extracted wires decide.
+
+Detailed route
+--------------
+
+The router's first pass left 10,698 violations and its fourth 8 (``Short`` on M6), which the remaining 60 passes did not change; the stage took 2 hours 15 minutes.
+The report lists four shorts, each between a net and a partition's blockage on M6, 4 to 13 um inside the outline of ``u_pipe0`` or ``u_pipe1`` (``net1080``, ``net1101``, ``net1075``, ``net1136``).
+They match the global route's M6 overflow inside the partitions, where a net can only jog on a layer that the partition owns.
+
+The extracted wires read at the start of the ECO round::
+
+    worst slack max -382.9
+    worst slack min -229.2
+    tns max -10830.1
+    pixel_repeater1878/A                   80.00  612.40 -532.40 (VIOLATED)
+
+The pixel crossings no longer run down the die's edges, but the crossing into ``pixel_repeater1878`` spans 140 um and is routed over 440 um, 258 um of it on M7: M7 over the partitions is crowded where the crossings must drop to the partitions' pins.
+
+ECO round
+---------
+
+The first ECO run (run top-eco-2) stopped in detailed placement on one hold buffer (``hold68801``, DPL-0036): repair had put it inside a fence, which new cells do not belong to. The script now adds each new cell that stands inside a fence to the fence's group first.
+
+In the second (run top-eco-3) every clock gate was sized up. The register file's two gates stayed slow even as ICGx5, since each drives a long net to its subtree, and a BUFx24 beside each now takes that net::
+
+    eco: u_regfile.u_knot_clock_gate.u_icg ICGx1 -> ICGx5, output slew 545.9 -> 123.4 ps
+    eco: u_regfile.u_set_clock_gate.u_icg ICGx1 -> ICGx5, output slew 437.1 -> 102.2 ps
+    eco: u_regfile.u_knot_clock_gate.u_icg drives its net through clock_gate_drive63525
+
+The balance then added one stage at a time ahead of the earliest branch until all were within 10 ps of the latest.
+A stage came to 12 to 20 ps here, more than that tolerance, so the branches overtook each other until the loop's cap of 24 stages::
+
+    eco: clock before balance registers 589.4, u_pipe0 571.6, u_pipe1 549.0, u_pipe2 570.3, u_pipe3 549.4 ps
+    eco: clock after balance (new nets unextracted) registers 657.9, u_pipe0 668.4, u_pipe1 676.9, u_pipe2 667.0, u_pipe3 653.4 ps
+
+The branches end within 23.5 ps of each other instead of 40.4 ps, but about 70 ps later than before.
+A count of stages from one measured trial stage overshot by over 100 ps when tried on the first pass's routed database, since stages in a row came to about 20 ps each. The script now adds stages in rounds, one for each branch more than 30 ps behind the latest, measuring again after each round; that version has not yet been run.
+
+Repair then resized 1,037 cells, inserted 2,830 buffers for slew and 3,389 hold buffers, and 194 new cells joined their fence.
+Legalization passed. With every net within 1 um of a change unrouted, 49,773 nets went back to the router.
+The incremental global route of those nets then ran on one thread for over 40 minutes without output, and the round had not finished when this record was written.
+Nearly three quarters of the top's nets going back to the router is no longer an ECO: the next round should route the changed nets only, or route the repaired placement again from global routing.
+
+Not yet run on this pass: the ECO's detailed route, the final database, GDS and extraction, whole sign-off, and the project's checks.

@@ -7,7 +7,7 @@ The design is implemented in ASAP7 at 1.06 GHz under end-of-life derates: the pa
 
 ![ltm_top routed](runs/ltm_top/route.png)
 
-The design is **not signed off** as a whole. The partition `ltm_pipe` is: its whole `signoff` run gives SIGNOFF PASS (run pipe-final-5, runs/ltm_pipe/07_hand_eco.rst). The top `ltm_top` is routed to GDS in a first pass whose whole `signoff` fails (SIGNOFF FAIL, run top-final-1); its second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) is being routed, and every miss of the first pass is listed in `signoff/pending`.
+The design is **not signed off** as a whole. The partition `ltm_pipe` is: its whole `signoff` run gives SIGNOFF PASS (run pipe-final-5, runs/ltm_pipe/07_hand_eco.rst). The top `ltm_top` is routed to GDS in a first pass whose whole `signoff` fails (SIGNOFF FAIL, run top-final-1); its second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) is routed and in its ECO round, and every miss of the first pass is listed in `signoff/pending`.
 The picture shows the routed top of run top-final-1 (cells and M6 and M7 wires): four partitions in two rows, crossed by the pixel buses on M7, around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
 ## Targets and results
@@ -48,7 +48,7 @@ Closed: specification, reference model, RTL of both levels, the self-checking te
 
 Open (each miss is in `signoff/pending`, the project's own under `project:` keys):
 
-- the top's first pass (run top-final-1, runs/ltm_top/05_rebuild_and_route.rst) has run whole `signoff` without its ECO round (SIGNOFF FAIL): setup, hold, slew, clock slew and port skew, clock nets on M8, DRC M6.W.2, flat timing and trunk share miss. The second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) carries a fix for each cause found and is not yet through its ECO and sign-off;
+- the top's first pass (run top-final-1, runs/ltm_top/05_rebuild_and_route.rst) has run whole `signoff` without its ECO round (SIGNOFF FAIL): setup, hold, slew, clock slew and port skew, clock nets on M8, DRC M6.W.2, flat timing and trunk share miss. The second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) carries a fix for each cause found; it is detailed-routed with four shorts on M6 against the partitions' blockage, and its ECO round (run top-eco-3) had not finished routing at this commit, so it has no sign-off yet;
 - the partition's trunk share of 85.7% (runs/ltm_pipe/05_rebuild_ir_and_slew.rst);
 - the top's global route leaves an overflow of 147 inside the partitions' outlines (none in the spine), which detailed routing has cleared so far;
 - `make signoff` is written but has not been run end to end from a clean checkout; the figures above come from the stage targets and `signoff run` started by hand;
