@@ -89,7 +89,7 @@ A stage came to 12 to 20 ps here, more than that tolerance, so the branches over
     eco: clock after balance (new nets unextracted) registers 657.9, u_pipe0 668.4, u_pipe1 676.9, u_pipe2 667.0, u_pipe3 653.4 ps
 
 The branches end within 23.5 ps of each other instead of 40.4 ps, but about 70 ps later than before.
-A count of stages from one measured trial stage overshot by over 100 ps when tried on the first pass's routed database, since stages in a row came to about 20 ps each. The script now adds stages in rounds, one for each branch more than 30 ps behind the latest, measuring again after each round; that version has not yet been run.
+A count of stages from one measured trial stage overshot by over 100 ps when tried on the first pass's routed database, since stages in a row came to about 20 ps each. The script now adds stages in rounds, one for each branch more than 30 ps behind the latest, measuring again after each round. Tried on the first pass's routed database (the clock steps only, not a run of the round), it added 11 stages and brought the branches from 593.0 to 662.8 ps to 654.0 to 662.8 ps; it has not yet run on this pass's layout.
 
 Repair then resized 1,037 cells, inserted 2,830 buffers for slew and 3,389 hold buffers, and 194 new cells joined their fence.
 Legalization passed. With every net within 1 um of a change unrouted, 49,773 nets went back to the router.
