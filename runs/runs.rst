@@ -301,11 +301,71 @@ A dash is a figure that the stage does not give.
      - ltm_top/06_second_pass.rst
    * - top-eco-3
      - ltm_top
-     - the same round with new cells joined to their fence and a buffer after each gate still slow at ICGx5: legalized, 49,773 nets rerouted
-     - -382.9 (before the round)
-     - -10,830
-     - -229.2 (before the round)
+     - the same round with new cells joined to their fence and a buffer after each gate still slow at ICGx5: legalized, 49,773 nets back to the router; its detailed route stood at 84 violations (81 shorts on M6) after 24 passes and 4 h 54 min when the session ended, no database
+     - -90.0 (after repair, before routing)
+     - -25,227
+     - -6.8 (after repair, before routing)
      - -
-     - -
+     - 84 (router, pass 24)
      - -
      - ltm_top/06_second_pass.rst
+   * - top-recheck-1
+     - ltm_top
+     - the 'tool:' items and gate-level simulation tried again on top-final-1 (signoff 1.6d): ir 3.5094% / 3.5349% as before; lvs first failed on the partition's changed layout, then, with the top's GDS merged again with pipe-final-5's, only its wells item stands (3,208 n-wells, all inside partitions; well-taps-top 0 of 4,513); gatesim passes every run, the stress test included, and its pending row is removed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ltm_top/07_third_pass_groundwork.rst
+   * - top-grt-4
+     - ltm_top
+     - global route on top-route-3's tree with the die-edge strips closed by obstructions
+     - -442.5 (global routes)
+     - -27,483
+     - -339.7 (global routes)
+     - 146
+     - -
+     - -
+     - ltm_top/07_third_pass_groundwork.rst
+   * - top-grt-5
+     - ltm_top
+     - tree and global route from top-route-3's stitched placement, clock gates moved to their registers, strips closed
+     - -163.6 (global routes)
+     - -18,242
+     - -86.7 (global routes)
+     - 49
+     - -
+     - -
+     - ltm_top/07_third_pass_groundwork.rst
+   * - top-grt-6
+     - ltm_top
+     - placement to global route from top-route-3's scan netlist, repeater bands 10 um from the partitions, clock gates moved, strips closed
+     - -86.8 (global routes)
+     - -735
+     - -54.3 (global routes)
+     - 173
+     - -
+     - -
+     - ltm_top/07_third_pass_groundwork.rst
+   * - top-eco-4
+     - ltm_top
+     - ECO round on top-route-3's routed database up to its incremental global route, only the nets of changed cells unrouted: 11,922 nets back to the router
+     - -105.1 (after repair, before routing)
+     - -
+     - +5.1 (after repair, before routing)
+     - -
+     - -
+     - -
+     - ltm_top/07_third_pass_groundwork.rst
+   * - clean-1
+     - both
+     - ``make signoff`` from a clean clone of commit df1db70 with an empty build folder; in progress at this commit: the partition's placement, tree and global route gave the same figures as its earlier builds (placement +69.5, tree -36.6 before repair and +6.8 after, global route +1.3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - runs.rst

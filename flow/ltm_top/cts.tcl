@@ -98,6 +98,38 @@ foreach sink $sinks {
   $sink connect $hub
 }
 
+# Clock gates
+# The placer puts each clock gate beside the logic of its enable, 30 to 107 um from the centre of the
+# registers it clocks (u_regfile.u_knot_clock_gate.u_icg: 107 um, read on run top-route-3's stitched
+# placement). The builder roots each gated tree at that centre, so the gate, an ICGx1, drove a long net to
+# its root buffer: after routing all 19 gates were over 40 ps at SS, and the register file's two stayed at
+# 102 and 123 ps as ICGx5 (run top-eco-3), which set the top's worst hold (-136 ps at FF, the register
+# file's step registers) and setup paths. Each gate moves to the centre of its registers' clock pins; its
+# enable, a data path, takes the distance instead, and the legalization below finds it a site.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} continue
+  set loads [loads_of [[$inst findITerm GCLK] getNet]]
+  if {[llength $loads] == 0} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [pin_center $load] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] old_x old_y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+  puts [format "cts: %s moved %.1f um to the centre of its %d registers" [$inst getName] \
+    [expr {abs($x - $old_x / double($dbu)) + abs($y - $old_y / double($dbu))}] [llength $loads]]
+  incr moved_gates
+}
+detailed_placement
+puts "cts: $moved_gates clock gates moved"
+
 configure_cts_characterization -max_slew 40
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \

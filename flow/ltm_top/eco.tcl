@@ -201,40 +201,11 @@ foreach inst [$block getInsts] {
 puts "eco: $joined new cells joined their fence"
 detailed_placement
 
-# Wires of every net on a cell that is new, moved or resized, or that stands within 1 um of one,
-# are taken off for the router, which found no access to pins beside new cells whose old wires
-# stayed (DRT-1231). The partition's first ECO took 2 um and rerouted 26,073 nets in 114 minutes;
-# its second took none and met DRT-1231 after two iterations over the whole block. A pin without
-# access gets its cell's nets taken off and the router runs again.
-set eco_reach 1
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {10 * $dbu}]
-set reach [expr {round($eco_reach * $dbu)}]
-set changed {}
-dict for {name state} [snapshot $block] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    set box [[$block findInst $name] getBBox]
-    for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
-      for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
-        dict lappend changed $x,$y [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-      }
-    }
-  }
-}
-proc near_change {box} {
-  set key [expr {([$box xMin] + [$box xMax]) / 2 / $::bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $::bin}]
-  if {![dict exists $::changed $key]} {
-    return 0
-  }
-  foreach area [dict get $::changed $key] {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
+# Wires of every net on a cell that is new, moved or resized are taken off for the router. In run top-eco-3
+# the nets of every cell within 1 um of such a cell were taken off as well: 49,773 of the top's 70,909 nets,
+# whose incremental global route ran for 40 minutes on one thread and whose detailed route took four hours
+# without ending (81 shorts on M6 left after 24 passes). A cell beside a change whose pin then has no
+# access stops the router (DRT-1231); its nets are taken off and the router runs again (below).
 proc unroute {net} {
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -243,15 +214,21 @@ proc unroute {net} {
   return 0
 }
 set unrouted 0
-foreach inst [$block getInsts] {
-  if {[near_change [$inst getBBox]]} {
-    foreach iterm [$inst getITerms] {
+set changed_cells 0
+dict for {name state} [snapshot $block] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    incr changed_cells
+    foreach iterm [[$block findInst $name] getITerms] {
       incr unrouted [unroute [$iterm getNet]]
     }
   }
 }
+puts "eco: $changed_cells cells new, moved or resized"
 puts "eco: $unrouted nets to route again"
-global_route -end_incremental -allow_congestion
+# The overflow in gcells of no capacity at the partitions' pin edges cannot be repaired, and the
+# incremental global route of 11,922 nets spent over 90 minutes on one thread in its overflow passes
+# (run top-eco-4), so it takes as many passes as the stage's own global route.
+global_route -end_incremental -allow_congestion -congestion_iterations 20
 
 filler_placement -prefix FILL_ $fill
 global_connect

@@ -15,6 +15,39 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: non-default rules taken off $ndr_nets nets"
 
+# A partition that stands at the die's east or west edge leaves a strip of 1.1 um between the die's edge and
+# its blockage, which starts 1.08 um inside its outline. The region adjustment in route_layers misses the
+# die's last, partial gcell column, and the second pass's global route still sent pixel crossings down
+# those strips on M2 and M3 (pixel_crossing1889: 131 um of M3 at x = 427.5 to 428.5 um, so that the
+# crossing into pixel_repeater1890 read 437 ps of slew, run top-route-3). Obstructions on M2 to M6 close
+# the strips for both routers. They leave 3 um free at the partition's north and south edges, where its
+# pins lie; the partition has no pin within 1.08 um of its east or west edge.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set strip_inset [ord::microns_to_dbu 1.08]
+set strip_end [ord::microns_to_dbu 3.0]
+set strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ltm_pipe"} continue
+  set bbox [$inst getBBox]
+  set spans {}
+  if {[$bbox xMin] - [$die xMin] < $strip_inset} {
+    lappend spans [list [$die xMin] [expr {[$bbox xMin] + $strip_inset}]]
+  }
+  if {[$die xMax] - [$bbox xMax] < $strip_inset} {
+    lappend spans [list [expr {[$bbox xMax] - $strip_inset}] [$die xMax]]
+  }
+  foreach span $spans {
+    lassign $span x0 x1
+    foreach layer {M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 \
+        [expr {[$bbox yMin] + $strip_end}] $x1 [expr {[$bbox yMax] - $strip_end}]
+    }
+    incr strips
+  }
+}
+puts "grt: $strips die-edge strips beside the partitions closed on M2 to M6"
+
 pin_access
 global_route -congestion_iterations 20 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
@@ -33,5 +66,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance
+# the worst endpoints of each kind, so that a pass is judged here from its paths
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -violators -digits 1
 write_guides $build/route.guide
 write_db $build/5_1_grt.odb

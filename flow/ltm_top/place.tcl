@@ -59,8 +59,11 @@ proc iterm_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# repeater bands in the spine, 2 um clear of the partitions, over the span of each column's pixel pins
-set halo [ord::microns_to_dbu 2.0]
+# Repeater bands in the spine, over the span of each column's pixel pins, 10 um clear of the partitions.
+# At 2 um the crossings landed where the upper partition's pixel pins (104 within 47 um of its edge) are
+# reached, and the worst went round that spot for 230 to 355 um of M4 to M7 (pixel_crossing1876: 496 um
+# of guides for a span of 140 um, 762 ps of slew at global route, run top-grt-5).
+set halo [ord::microns_to_dbu 10.0]
 set band [ord::microns_to_dbu 4.0]
 set margin [ord::microns_to_dbu 10.0]
 set die_center [expr {([$die xMin] + [$die xMax]) / 2}]

@@ -92,8 +92,9 @@ The branches end within 23.5 ps of each other instead of 40.4 ps, but about 70 p
 A count of stages from one measured trial stage overshot by over 100 ps when tried on the first pass's routed database, since stages in a row came to about 20 ps each. The script now adds stages in rounds, one for each branch more than 30 ps behind the latest, measuring again after each round. Tried on the first pass's routed database (the clock steps only, not a run of the round), it added 11 stages and brought the branches from 593.0 to 662.8 ps to 654.0 to 662.8 ps; it has not yet run on this pass's layout.
 
 Repair then resized 1,037 cells, inserted 2,830 buffers for slew and 3,389 hold buffers, and 194 new cells joined their fence.
-Legalization passed. With every net within 1 um of a change unrouted, 49,773 nets went back to the router.
-The incremental global route of those nets then ran on one thread for over 40 minutes without output, and the round had not finished when this record was written.
-Nearly three quarters of the top's nets going back to the router is no longer an ECO: the next round should route the changed nets only, or route the repaired placement again from global routing.
+After the repair the slow corner still missed setup by 90.0 ps on 714 endpoints (``u_pipe1/pix_in_sof``; repair_timing took the slack from -139.1 ps to -90.0 ps in 15 iterations and gained nothing in the remaining 837), and the fast corner hold by 6.8 ps.
+Legalization passed. With every net within 1 um of a change unrouted, 49,773 of the top's 70,909 nets went back to the router.
+The incremental global route of those nets ran on one thread for about 40 minutes. The detailed route's first two passes took 45 and 44 minutes (18,982 and 1,528 violations), and after 24 passes, 4 hours 54 minutes into the round, 84 violations stood unchanged for three passes (81 shorts on M6, 3 cut spacings on V6). The session ended there; the round wrote no database.
+Nearly three quarters of the top's nets going back to the router is no longer an ECO: the round now takes off only the nets of cells that are new, moved or resized (see the third pass below).
 
-Not yet run on this pass: the ECO's detailed route, the final database, GDS and extraction, whole sign-off, and the project's checks.
+Not run on this pass: the ECO's end, the final database, GDS and extraction, whole sign-off, and the project's checks.

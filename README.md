@@ -7,7 +7,7 @@ The design is implemented in ASAP7 at 1.06 GHz under end-of-life derates: the pa
 
 ![ltm_top routed](runs/ltm_top/route.png)
 
-The design is **not signed off** as a whole. The partition `ltm_pipe` is: its whole `signoff` run gives SIGNOFF PASS (run pipe-final-5, runs/ltm_pipe/07_hand_eco.rst). The top `ltm_top` is routed to GDS in a first pass whose whole `signoff` fails (SIGNOFF FAIL, run top-final-1); its second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) is routed and in its ECO round, and every miss of the first pass is listed in `signoff/pending`.
+The design is **not signed off** as a whole. The partition `ltm_pipe` is: its whole `signoff` run gives SIGNOFF PASS (run pipe-final-5, runs/ltm_pipe/07_hand_eco.rst). The top `ltm_top` is routed to GDS in a first pass whose whole `signoff` fails (SIGNOFF FAIL, run top-final-1); its second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) was routed but its ECO round did not finish, and the third pass's changes (runs/ltm_top/07_third_pass_groundwork.rst) have been judged at global route only. Every miss of the first pass is listed in `signoff/pending`.
 The picture shows the routed top of run top-final-1 (cells and M6 and M7 wires): four partitions in two rows, crossed by the pixel buses on M7, around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
 ## Targets and results
@@ -48,18 +48,18 @@ Closed: specification, reference model, RTL of both levels, the self-checking te
 
 Open (each miss is in `signoff/pending`, the project's own under `project:` keys):
 
-- the top's first pass (run top-final-1, runs/ltm_top/05_rebuild_and_route.rst) has run whole `signoff` without its ECO round (SIGNOFF FAIL): setup, hold, slew, clock slew and port skew, clock nets on M8, DRC M6.W.2, flat timing and trunk share miss. The second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) carries a fix for each cause found; it is detailed-routed with four shorts on M6 against the partitions' blockage, and its ECO round (run top-eco-3) had not finished routing at this commit, so it has no sign-off yet;
+- the top's first pass (run top-final-1, runs/ltm_top/05_rebuild_and_route.rst) has run whole `signoff` without its ECO round (SIGNOFF FAIL): setup, hold, slew, clock slew and port skew, clock nets on M8, DRC M6.W.2, flat timing and trunk share miss. The second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) carries a fix for each cause found; it is detailed-routed with four shorts on M6 against the partitions' blockage, and its ECO round (run top-eco-3) sent 49,773 nets back to the router and had not ended after almost five hours. The third pass (runs/ltm_top/07_third_pass_groundwork.rst) closes the die-edge strips, moves the clock gates to their registers before the tree, moves the repeater bands 10 um from the partitions and reroutes only the nets of changed cells in the ECO round: at global route (run top-grt-6) setup -86.8 ps with a total of -0.7 ns (against -401.4 ps and -16.8 ns), hold -54.3 ps, overflow 173; it has not been detail-routed;
 - the partition's trunk share of 85.7% (runs/ltm_pipe/05_rebuild_ir_and_slew.rst);
-- the top's global route leaves an overflow of 147 inside the partitions' outlines (none in the spine), which detailed routing has cleared so far;
-- `make signoff` is written but has not been run end to end from a clean checkout; the figures above come from the stage targets and `signoff run` started by hand;
+- the top's global route leaves overflow: 147 inside the partitions' outlines in the second pass (none in the spine; detailed routing left four shorts on M6 there), and 173 in the third pass's run top-grt-6, part of it in the spine over the staging memories (DR7);
+- `make signoff` has not yet run end to end from a clean checkout; the figures above come from the stage targets and `signoff run` started by hand. A run from a clean clone of commit df1db70 (run clean-1, runs.rst) rebuilt the partition through placement, tree and global route with the same figures as the earlier builds before this commit; it takes longer than one working session;
 - the size estimates.
 
-Two of the top's `signoff` items are open as faults of the tool, with a check of the project's own standing in (rows starting 'tool:' in `signoff/pending`):
+Two of the top's `signoff` items are open as faults of the tool, with a check of the project's own standing in (rows starting 'tool:' in `signoff/pending`). Both were tried again with signoff 1.6d (run top-recheck-1) and gave the same results:
 
 - `lvs` wells: at the top the check counts the n-wells inside the partitions' layout but not the partitions' taps. `make well-taps-top` (scripts/well_taps.py) merges the n-wells through both levels and counts the taps of both.
 - `ir`: the top's analysis draws each partition's whole current from one node tied to the middle of each of its 24 M6 supply pins, so most of its 3.51% is current flowing along the partition's own pins. `make ir-partitions` (scripts/ir_partitions.py) solves the same network twice, with the current lumped as the tool has it and spread over the pins, and judges the spread case: the top's cells against 2.5%, the partitions' pins against 2.0% (the top's limit less the partition's own 0.5%). It uses a switching activity of its own (0.1), not the bench's, and its top-cell figure depends on it: 2.40% at 0.1 and 2.72% at 0.2 on run top-final-1.
 
-The gate-level failure of the stress test on the top's final netlist in run top-final-1 was the bench's, not the netlist's (runs/bench_stress.rst): its stimulus depended on the simulator's order of two clock blocks, and its scoreboard could not follow an unresolved grid. Both are fixed in the bench; the top's gate-level check has not yet been run with the fixed bench.
+The gate-level failure of the stress test on the top's final netlist in run top-final-1 was the bench's, not the netlist's (runs/bench_stress.rst): its stimulus depended on the simulator's order of two clock blocks, and its scoreboard could not follow an unresolved grid. Both are fixed in the bench, and with the fixed bench the top's gate-level check passes every run on the synthesized and the final netlist (run top-recheck-1).
 
 ## Commands
 
