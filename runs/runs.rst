@@ -351,7 +351,7 @@ A dash is a figure that the stage does not give.
      - ltm_top/07_third_pass_groundwork.rst
    * - top-eco-4
      - ltm_top
-     - ECO round on top-route-3's routed database up to its incremental global route, only the nets of changed cells unrouted: 11,922 nets back to the router
+     - ECO round on top-route-3's routed database up to its incremental global route, only the nets of changed cells unrouted: 11,922 nets back to the router; the incremental global route (50 passes) stopped after two hours without ending
      - -105.1 (after repair, before routing)
      - -
      - +5.1 (after repair, before routing)
@@ -361,7 +361,7 @@ A dash is a figure that the stage does not give.
      - ltm_top/07_third_pass_groundwork.rst
    * - clean-1
      - both
-     - ``make signoff`` from a clean clone of commit df1db70 with an empty build folder; in progress at this commit: the partition's placement, tree and global route gave the same figures as its earlier builds (placement +69.5, tree -36.6 before repair and +6.8 after, global route +1.3)
+     - ``make signoff`` from a clean clone of commit df1db70 with an empty build folder; in progress at this commit: the partition's flow ran through to GDS and views in 3 h 30 min, and its final DEF, its ECO database and all four hand-off views (LEF, Liberty at SS, TT and FF) are identical byte for byte to those of run pipe-final-5, which is signed off (the two GDS files differ in bytes, and klayout's strmcmp finds their layouts equal; it returns 1 on the top's GDS against the partition's, as a check that it can fail); the top's stages then started on the third pass's flow (commit b0922b2, pulled into the clone before the top began), and its tree and global route at 8 threads gave the same figures as run top-grt-6 (overflow 173, setup -86.8 ps, TNS -735.2 ps, hold -54.3 ps); its detailed route had started at this commit
      - -
      - -
      - -
@@ -369,3 +369,13 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - runs.rst
+   * - top-eco-5
+     - ltm_top
+     - top-eco-4 again with 20 passes for the incremental global route: the same repair, and the route had not ended after over an hour at this commit
+     - -105.1 (after repair, before routing)
+     - -
+     - +5.1 (after repair, before routing)
+     - -
+     - -
+     - -
+     - ltm_top/07_third_pass_groundwork.rst

@@ -225,10 +225,11 @@ dict for {name state} [snapshot $block] {
 }
 puts "eco: $changed_cells cells new, moved or resized"
 puts "eco: $unrouted nets to route again"
-# The overflow in gcells of no capacity at the partitions' pin edges cannot be repaired, and the
-# incremental global route of 11,922 nets spent over 90 minutes on one thread in its overflow passes
-# (run top-eco-4), so it takes as many passes as the stage's own global route.
-global_route -end_incremental -allow_congestion -congestion_iterations 20
+# The incremental global route of 11,922 nets ran for two hours on one thread without ending with the
+# default 50 overflow passes (run top-eco-4), and for over an hour with 20 (run top-eco-5), so the pass
+# count is not the whole cause; the overflow in gcells of no capacity at the partitions' pin edges cannot
+# be repaired in any pass. It takes as many passes as the stage's own global route, and reports them.
+global_route -end_incremental -allow_congestion -congestion_iterations 20 -verbose
 
 filler_placement -prefix FILL_ $fill
 global_connect

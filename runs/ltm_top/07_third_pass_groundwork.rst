@@ -144,8 +144,14 @@ The round's steps up to the incremental global route, run on the second pass's r
     eco: 11922 nets to route again
 
 11,922 nets go back to the router instead of 49,773. The incremental global route of those nets, with the
-default 50 overflow passes, had run for over 90 minutes on one thread when this record was written; the
-round now gives it 20. The setup miss that is left is the crossing that runs down the die's edge in the second
-pass, which the strips now close.
+default 50 overflow passes, ran for two hours on one thread without ending and was stopped. Run again with 20
+passes (run top-eco-5, the same steps), it had run for over an hour without ending when this record was
+written, so the number of passes is not the whole cause; the round now asks for 20 passes and their report
+(-verbose), and its time in the third pass is not known. The setup miss that is left is the crossing that
+runs down the die's edge in the second pass, which the strips now close.
+
+A congestion map of run top-grt-6 was tried from a session that routed again and dumped the router's heat
+map for M4 to M7; without the GUI the map held no data (GUI-0072), so the causes above come from the
+guides and the congestion report alone.
 
 Not run in this third pass: detailed routing, the ECO round on its own layout, the final database, sign-off.

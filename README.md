@@ -51,7 +51,7 @@ Open (each miss is in `signoff/pending`, the project's own under `project:` keys
 - the top's first pass (run top-final-1, runs/ltm_top/05_rebuild_and_route.rst) has run whole `signoff` without its ECO round (SIGNOFF FAIL): setup, hold, slew, clock slew and port skew, clock nets on M8, DRC M6.W.2, flat timing and trunk share miss. The second pass (run top-route-3, runs/ltm_top/06_second_pass.rst) carries a fix for each cause found; it is detailed-routed with four shorts on M6 against the partitions' blockage, and its ECO round (run top-eco-3) sent 49,773 nets back to the router and had not ended after almost five hours. The third pass (runs/ltm_top/07_third_pass_groundwork.rst) closes the die-edge strips, moves the clock gates to their registers before the tree, moves the repeater bands 10 um from the partitions and reroutes only the nets of changed cells in the ECO round: at global route (run top-grt-6) setup -86.8 ps with a total of -0.7 ns (against -401.4 ps and -16.8 ns), hold -54.3 ps, overflow 173; it has not been detail-routed;
 - the partition's trunk share of 85.7% (runs/ltm_pipe/05_rebuild_ir_and_slew.rst);
 - the top's global route leaves overflow: 147 inside the partitions' outlines in the second pass (none in the spine; detailed routing left four shorts on M6 there), and 173 in the third pass's run top-grt-6, part of it in the spine over the staging memories (DR7);
-- `make signoff` has not yet run end to end from a clean checkout; the figures above come from the stage targets and `signoff run` started by hand. A run from a clean clone of commit df1db70 (run clean-1, runs.rst) rebuilt the partition through placement, tree and global route with the same figures as the earlier builds before this commit; it takes longer than one working session;
+- `make signoff` has not yet run end to end from a clean checkout; the figures above come from the stage targets and `signoff run` started by hand. A run from a clean clone (run clean-1, runs.rst) rebuilt the partition to GDS in 3 h 30 min at 8 threads, with its final DEF and all its hand-off views identical byte for byte to those of the signed-off run pipe-final-5 and its GDS equal in layout (strmcmp); its top stages, on the third pass's flow, reached global route with the figures of run top-grt-6 and were in detailed routing at this commit, with the sign-off runs still to come, since the whole target takes longer than one working session;
 - the size estimates.
 
 Two of the top's `signoff` items are open as faults of the tool, with a check of the project's own standing in (rows starting 'tool:' in `signoff/pending`). Both were tried again with signoff 1.6d (run top-recheck-1) and gave the same results:
