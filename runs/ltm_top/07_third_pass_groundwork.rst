@@ -7,9 +7,9 @@ touches to global route. None of these runs went on to detailed routing: the par
 clean checkout (runs.rst, run clean-1) held the machine's memory for its own detailed route, and a top
 detailed route takes about 26 GB.
 
-The experiments ran at other thread counts than the flow's fixed 8 (top-grt-4 at 5, top-grt-5 and top-grt-6
-at 4 for the tree and 6 after it); global routing is single-threaded in its overflow passes, so their
-figures are close to, but not guaranteed equal to, what the stage targets give.
+The experiments ran at other thread counts than the flow's fixed 8 (top-grt-4 at 5; top-grt-5 at 4 for the
+tree and 6 for global route; top-grt-6 at 6). The stage targets at 8 threads, run from a clean clone with
+this flow (run clean-1), gave the same tree and global-route figures as run top-grt-6.
 
 Causes
 ------
