@@ -47,19 +47,25 @@ check-floorplan-fails: ltm_pipe-place
 ci: model-test reset-xcheck bench ltm_pipe-place check-floorplan check-floorplan-fails early-pipe early-top
 
 # Every level from its sources to GDS, then the whole sign-off of each level with its figures recorded,
-# and the project's own scripts. The thread counts are fixed, so that a run repeats exactly. Every step
-# runs, and the target fails if any of them failed.
+# and the project's own scripts. The thread counts are fixed, so that a run repeats exactly. The top's
+# stages up to global route run beside the partition's routing (on its early views), and the partition's
+# sign-off beside the top's routing; the top's detailed route waits for the partition's final database,
+# since the two detailed routes together need more memory than the machine has (about 26 and 22 GB).
+# Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS := 8
 SIGNOFF_PROJECT_CHECKS := check-floorplan reset-xcheck slvt-share-pipe slvt-share-top trunk-share-pipe \
   trunk-share-top scan-flush-pipe scan-flush-top flat-timing well-taps-pipe well-taps-top ir-partitions
 signoff:
 	rc=0; \
-	$(MAKE) LTM_PIPE_CORES=$(SIGNOFF_THREADS) ltm_pipe || rc=1; \
-	$(MAKE) LTM_TOP_THREADS=$(SIGNOFF_THREADS) LTM_PIPE_CORES=$(SIGNOFF_THREADS) ltm_top || rc=1; \
-	signoff run signoff/ltm_pipe.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ltm_pipe || rc=1; \
+	$(MAKE) -k -j 2 LTM_PIPE_CORES=$(SIGNOFF_THREADS) LTM_TOP_THREADS=$(SIGNOFF_THREADS) \
+	  LTM_TOP_ROUTE_AFTER=$(BUILD)/ltm_pipe/6_final.odb signoff-ltm_pipe ltm_top || rc=1; \
 	signoff run signoff/ltm_top.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ltm_top || rc=1; \
 	$(MAKE) -k NUM_THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_PROJECT_CHECKS) || rc=1; \
 	exit $$rc
+
+.PHONY: signoff-ltm_pipe
+signoff-ltm_pipe: ltm_pipe
+	signoff run signoff/ltm_pipe.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ltm_pipe
 
 clean:
 	rm -rf $(BUILD)/*

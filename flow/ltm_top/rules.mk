@@ -99,6 +99,12 @@ $(eval $(call ltm_top_step,cts_repair,4_cts,$(LTM_TOP_BUILD)/4_1_cts.odb flow/lt
 $(eval $(call ltm_top_step,grt,5_1_grt,$(LTM_TOP_BUILD)/4_cts.odb flow/ltm_top/corners.tcl $(LTM_TOP_TIMING) $(LTM_TOP_PIPE_LIBS)))
 $(eval $(call ltm_top_step,route,5_2_route,$(LTM_TOP_BUILD)/5_1_grt.odb flow/ltm_top/corners.tcl))
 
+# make signoff runs the levels side by side and sets LTM_TOP_ROUTE_AFTER to the partition's final
+# database: the top's detailed route then waits for the partition's last detailed route
+ifdef LTM_TOP_ROUTE_AFTER
+$(LTM_TOP_BUILD)/5_2_route.odb: | $(LTM_TOP_ROUTE_AFTER)
+endif
+
 $(LTM_TOP_BUILD)/reports/place_timing.txt: $(LTM_TOP_BUILD)/3_place.odb flow/ltm_top/report.tcl
 	$(call ltm_top_stage,report,3_report)
 	cat $@
