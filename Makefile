@@ -48,17 +48,21 @@ ci: model-test reset-xcheck bench ltm_pipe-place check-floorplan check-floorplan
 
 # Every level from its sources to GDS, then the whole sign-off of each level with its figures recorded,
 # and the project's own scripts. The thread counts are fixed, so that a run repeats exactly. The top's
-# stages up to global route run beside the partition's routing (on its early views), and the partition's
-# sign-off beside the top's routing; the top's detailed route waits for the partition's final database,
-# since the two detailed routes together need more memory than the machine has (about 26 and 22 GB).
+# stages run beside the partition's on its early views, and the partition's sign-off beside the top's
+# routing. The two detailed routes together take about 40 GB of the machine's 47 (17.6 GB in the top's
+# first pass of run clean-1, 22.3 GB at the peak of the partition's ECO route), so the top's stages run
+# with the kernel's out-of-memory score at its highest: if memory runs out, the top's stage is the one
+# stopped, and make signoff run again resumes it. SIGNOFF_ROUTE_AFTER = build/ltm_pipe/6_final.odb makes
+# the top's detailed route wait for the partition's last one instead, on a machine with less memory.
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS := 8
+SIGNOFF_ROUTE_AFTER ?=
 SIGNOFF_PROJECT_CHECKS := check-floorplan reset-xcheck slvt-share-pipe slvt-share-top trunk-share-pipe \
   trunk-share-top scan-flush-pipe scan-flush-top flat-timing well-taps-pipe well-taps-top ir-partitions
 signoff:
 	rc=0; \
 	$(MAKE) -k -j 2 LTM_PIPE_CORES=$(SIGNOFF_THREADS) LTM_TOP_THREADS=$(SIGNOFF_THREADS) \
-	  LTM_TOP_ROUTE_AFTER=$(BUILD)/ltm_pipe/6_final.odb signoff-ltm_pipe ltm_top || rc=1; \
+	  LTM_TOP_ROUTE_AFTER=$(SIGNOFF_ROUTE_AFTER) LTM_TOP_OOM="choom -n 1000 --" signoff-ltm_pipe ltm_top || rc=1; \
 	signoff run signoff/ltm_top.toml --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ltm_top || rc=1; \
 	$(MAKE) -k NUM_THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_PROJECT_CHECKS) || rc=1; \
 	exit $$rc

@@ -14,7 +14,9 @@ LTM_TOP_PIPE_LIB := $(LTM_TOP_PIPE_VIEWS)/ltm_pipe_SS.lib
 LTM_TOP_PIPE_LIBS := $(LTM_TOP_PIPE_VIEWS)/ltm_pipe_SS.lib $(LTM_TOP_PIPE_VIEWS)/ltm_pipe_FF.lib
 LTM_TOP_FINAL_LIBS := $(foreach c,SS TT FF,$(LTM_TOP_PIPE_FINAL_VIEWS)/ltm_pipe_$(c).lib)
 LTM_TOP_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-LTM_TOP_PIN := $(if $(LTM_TOP_CPUS),taskset -c $(LTM_TOP_CPUS))
+LTM_TOP_PIN := $(if $(LTM_TOP_CPUS),taskset -c $(LTM_TOP_CPUS)) $(LTM_TOP_OOM)
+# a command put ahead of each of the top's openroad sessions (make signoff: choom, to be stopped first)
+LTM_TOP_OOM ?=
 LTM_TOP_TIMING := $(LTM_TOP_SDC) constraints/ltm_top_shift.sdc flow/common/automotive.tcl flow/common/clock_layers.tcl
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on make's command line. DFFHQx4 has no scan twin.
@@ -99,9 +101,9 @@ $(eval $(call ltm_top_step,cts_repair,4_cts,$(LTM_TOP_BUILD)/4_1_cts.odb flow/lt
 $(eval $(call ltm_top_step,grt,5_1_grt,$(LTM_TOP_BUILD)/4_cts.odb flow/ltm_top/corners.tcl $(LTM_TOP_TIMING) $(LTM_TOP_PIPE_LIBS)))
 $(eval $(call ltm_top_step,route,5_2_route,$(LTM_TOP_BUILD)/5_1_grt.odb flow/ltm_top/corners.tcl))
 
-# make signoff runs the levels side by side and sets LTM_TOP_ROUTE_AFTER to the partition's final
-# database: the top's detailed route then waits for the partition's last detailed route
-ifdef LTM_TOP_ROUTE_AFTER
+# LTM_TOP_ROUTE_AFTER names a file that the top's detailed route waits for (make signoff's
+# SIGNOFF_ROUTE_AFTER)
+ifneq ($(LTM_TOP_ROUTE_AFTER),)
 $(LTM_TOP_BUILD)/5_2_route.odb: | $(LTM_TOP_ROUTE_AFTER)
 endif
 
