@@ -225,11 +225,14 @@ dict for {name state} [snapshot $block] {
 }
 puts "eco: $changed_cells cells new, moved or resized"
 puts "eco: $unrouted nets to route again"
-# The incremental global route of 11,922 nets ran for two hours on one thread without ending with the
-# default 50 overflow passes (run top-eco-4), and for over an hour with 20 (run top-eco-5), so the pass
-# count is not the whole cause; the overflow in gcells of no capacity at the partitions' pin edges cannot
-# be repaired in any pass. It takes as many passes as the stage's own global route, and reports them.
-global_route -end_incremental -allow_congestion -congestion_iterations 20 -verbose
+# With -allow_congestion the incremental global route routes the changed nets in one call of the router, whose
+# overflow passes then work on those nets only (read in the global router's source, GlobalRouter.cpp). The
+# stage's own global route keeps an overflow that its 20 passes do not clear (173 in run top-grt-6, most
+# of it in gcells of no capacity at the partitions' pin edges), so these passes cannot end early. 11,922 nets had not ended after two hours
+# with the default 50 passes (run top-eco-4) nor after over an hour and a half with 20 (run top-eco-5). Three
+# passes leave the rest of the congestion to the detailed router, as the stage's own route does with its
+# overflow; the time of this call is not yet measured on the third pass.
+global_route -end_incremental -allow_congestion -congestion_iterations 3 -verbose
 
 filler_placement -prefix FILL_ $fill
 global_connect
