@@ -49,11 +49,12 @@ ci: model-test reset-xcheck bench ltm_pipe-place check-floorplan check-floorplan
 # Every level from its sources to GDS, then the whole sign-off of each level with its figures recorded,
 # and the project's own scripts. The thread counts are fixed, so that a run repeats exactly. The top's
 # stages run beside the partition's on its early views, and the partition's sign-off beside the top's
-# routing. The two detailed routes together take about 40 GB of the machine's 47 (17.6 GB in the top's
-# first pass of run clean-1, 22.3 GB at the peak of the partition's ECO route), so the top's stages run
-# with the kernel's out-of-memory score at its highest: if memory runs out, the top's stage is the one
-# stopped, and make signoff run again resumes it. SIGNOFF_ROUTE_AFTER = build/ltm_pipe/6_final.odb makes
-# the top's detailed route wait for the partition's last one instead, on a machine with less memory.
+# routing. The two detailed routes side by side came within 2.6 GB of the machine's 47 (run clean-2: the
+# top's route peaked at 26.4 GB beside the partition's at 19.1 GB, and the partition's ECO route reaches
+# 22.3 GB), so the top's stages run with the kernel's out-of-memory score at its highest: if memory runs
+# out, the top's stage is the one stopped, and make signoff run again resumes it. SIGNOFF_ROUTE_AFTER =
+# build/ltm_pipe/6_final.odb makes the top's detailed route wait for the partition's last one instead,
+# on a machine with less memory.
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_THREADS := 8
 SIGNOFF_ROUTE_AFTER ?=

@@ -36,7 +36,6 @@ set before [snapshot $block]
 
 remove_fillers
 route_layers
-global_route -start_incremental -allow_congestion
 
 # Clock gates
 # Synthesis maps every gate to ICGx1, and the repair leaves clock nets alone. At global route the register
@@ -201,11 +200,16 @@ foreach inst [$block getInsts] {
 puts "eco: $joined new cells joined their fence"
 detailed_placement
 
-# Wires of every net on a cell that is new, moved or resized are taken off for the router. In run top-eco-3
-# the nets of every cell within 1 um of such a cell were taken off as well: 49,773 of the top's 70,909 nets,
-# whose incremental global route ran for 40 minutes on one thread and whose detailed route took four hours
-# without ending (81 shorts on M6 left after 24 passes). A cell beside a change whose pin then has no
-# access stops the router (DRT-1231); its nets are taken off and the router runs again (below).
+# The round routes the whole top again: every signal wire is taken off, and the global and detailed routers
+# run as in the stage's own route. The incremental global route did not serve. Run top-eco-3 sent the nets of
+# every cell within 1 um of a change back to it, 49,773 of the top's 70,909 nets, whose detailed route then
+# took almost five hours without ending (81 shorts on M6 after 24 passes). With only the nets of changed
+# cells (11,922 in run top-eco-4) it had not ended after two hours with the default 50 overflow passes, nor
+# in run top-eco-5 after over an hour and a half with 20; on the third pass's layout (12,734 nets, run
+# top-eco-6) it was still in the router's maze routing after half an hour with 3 passes, and with 0 passes
+# (run top-eco-7) it was in the maze routing too. The stage's global route from scratch takes about 11
+# minutes and its detailed route about an hour (run clean-2). The routes themselves then change everywhere,
+# so the repair's margins (20 ps of slew) also cover the difference between the old and the new wires.
 proc unroute {net} {
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -213,26 +217,20 @@ proc unroute {net} {
   }
   return 0
 }
-set unrouted 0
 set changed_cells 0
 dict for {name state} [snapshot $block] {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
     incr changed_cells
-    foreach iterm [[$block findInst $name] getITerms] {
-      incr unrouted [unroute [$iterm getNet]]
-    }
   }
 }
 puts "eco: $changed_cells cells new, moved or resized"
-puts "eco: $unrouted nets to route again"
-# With -allow_congestion the incremental global route routes the changed nets in one call of the router, whose
-# overflow passes then work on those nets only (read in the global router's source, GlobalRouter.cpp). The
-# stage's own global route keeps an overflow that its 20 passes do not clear (173 in run top-grt-6, most
-# of it in gcells of no capacity at the partitions' pin edges), so these passes cannot end early. 11,922 nets had not ended after two hours
-# with the default 50 passes (run top-eco-4) nor after over an hour and a half with 20 (run top-eco-5). Three
-# passes leave the rest of the congestion to the detailed router, as the stage's own route does with its
-# overflow; the time of this call is not yet measured on the third pass.
-global_route -end_incremental -allow_congestion -congestion_iterations 3 -verbose
+set unrouted 0
+foreach net [$block getNets] {
+  incr unrouted [unroute $net]
+}
+puts "eco: $unrouted nets unrouted"
+pin_access
+global_route -congestion_iterations 20 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
 
 filler_placement -prefix FILL_ $fill
 global_connect
