@@ -29,6 +29,9 @@ These remain:
    * - ltm_top
      - ``rtl/ltm_blend_lane.sv``: bit 6 of the confidence step stuck at 1
      - The confidence field feeds only its own next blend and reaches no port or register, so no bench can see it.
+   * - ltm_top
+     - ``rtl/ltm_blend_lane.sv:196``: bit 1 of the constant address inverted in ``negative_g[f]``, in lane 0 (survivor 11 of the whole run in run clean-2, signoff 1.6d)
+     - The mutated read is the confidence field's (address 2, read as 0 when the mutant is on, in the mutated netlist of that run): the confidence then moves in the gain's direction. Like the confidence step above, it changes only the confidence field, which reaches no port or register.
    * - ltm_pipe
      - ``rtl/ltm_pix_in.sv:166``: ``eof`` inverted in ``eol || eof`` for the next row
      - ``next_row`` is sampled only at a line end, and the interface sends ``eof`` only with ``eol``. A scratch run with ``eof`` alone, outside the interface, catches it.

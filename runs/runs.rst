@@ -361,7 +361,7 @@ A dash is a figure that the stage does not give.
      - ltm_top/07_third_pass_groundwork.rst
    * - clean-1
      - both
-     - ``make signoff`` from a clean clone of commit df1db70 with an empty build folder; in progress at this commit: the partition's flow ran through to GDS and views in 3 h 30 min, and its final DEF, its ECO database and all four hand-off views (LEF, Liberty at SS, TT and FF) are identical byte for byte to those of run pipe-final-5, which is signed off (the two GDS files differ in bytes, and klayout's strmcmp finds their layouts equal; it returns 1 on the top's GDS against the partition's, as a check that it can fail); the top's stages then started on the third pass's flow (commit b0922b2, pulled into the clone before the top began), and its tree and global route at 8 threads gave the same figures as run top-grt-6 (overflow 173, setup -86.8 ps, TNS -735.2 ps, hold -54.3 ps); its detailed route had started at this commit
+     - ``make signoff`` from a clean clone of commit df1db70 with an empty build folder; in progress at this commit: the partition's flow ran through to GDS and views in 3 h 30 min, and its final DEF, its ECO database and all four hand-off views (LEF, Liberty at SS, TT and FF) are identical byte for byte to those of run pipe-final-5, which is signed off (the two GDS files differ in bytes, and klayout's strmcmp finds their layouts equal; it returns 1 on the top's GDS against the partition's, as a check that it can fail); the top's stages then started on the third pass's flow (commit b0922b2, pulled into the clone before the top began), and its tree and global route at 8 threads gave the same figures as run top-grt-6 (overflow 173, setup -86.8 ps, TNS -735.2 ps, hold -54.3 ps); its detailed route had started at this commit; the session ended during that route and its build folder did not survive, so run clean-2 started again from a clean clone
      - -
      - -
      - -
@@ -379,3 +379,33 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/07_third_pass_groundwork.rst
+   * - top-eco-6
+     - ltm_top
+     - the ECO round's steps up to its incremental global route (eco.tcl of commit ca6dbed, 3 overflow passes) on run clean-2's routed top, read with the partition's early views, 6 threads: 3,364 slew buffers and 2,633 hold buffers, 12,734 nets to the incremental global route, which was still in the router's maze routing (mazeRouteMSMD, seen with gdb) after 33 minutes and was stopped
+     - -70.6 (routed, before repair)
+     - -412.0
+     - -54.0
+     - -
+     - -
+     - -
+     - make_signoff.rst
+   * - top-eco-7
+     - ltm_top
+     - top-eco-6 with 0 overflow passes, 4 threads: the same 12,734 nets, still in the maze routing after 20 minutes, stopped
+     - -70.6 (routed, before repair)
+     - -412.0
+     - -54.0
+     - -
+     - -
+     - -
+     - make_signoff.rst
+   * - clean-2
+     - both
+     - ``make signoff`` from a clean clone with an empty build folder, 8 threads a stage, its last stages and both sign-off runs at commit 089c6ca: the partition to GDS in 2 h 6 min and SIGNOFF PASS with every figure equal to run pipe-final-5's; the top to GDS through its ECO round (which now routes the whole top again: 0 violations) and SIGNOFF FAIL (drc M8.S.5; open: routing, ir, lvs, slack, clocks, electrical); the project's checks after them
+     - ltm_pipe +4.3; ltm_top -99.1 (flat -104.5)
+     - ltm_top -390.0 (summary)
+     - ltm_pipe +9.1; ltm_top shift mode -94.9 at SS, -69.0 at FF, function mode met
+     - ltm_top 173 at the stage's route, 117 in the ECO round's
+     - ltm_pipe pass; ltm_top 4 (M8.S.5)
+     - 5,964 / 8,215
+     - make_signoff.rst

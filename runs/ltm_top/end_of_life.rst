@@ -1,8 +1,10 @@
 ltm_top end-of-life record
 ==========================
 
-All figures are from run top-final-1: the routed top finalized without its ECO round, ``signoff run signoff/ltm_top.toml --record`` on it (commit 9184b5b's flow; verdict in runs/runs.rst), the flow's summary of ``6_final`` at SS and FF (``make ltm_top-summary``), ``make trunk-share-top`` and ``make flat-timing``.
-The top has not been repaired after routing, so these are the figures of a first pass, far from closure.
+All figures are from run clean-2 (runs/make_signoff.rst): ``make signoff`` from a clean clone, the top routed
+through its ECO round, ``signoff run signoff/ltm_top.toml --record`` on it (commit 089c6ca), the flow's summary
+of ``6_final`` at SS and FF (``make ltm_top-summary``), ``make trunk-share-top`` and ``make flat-timing``.
+The top is not closed, so these are the figures of a layout with open misses (``signoff/pending``).
 The end-of-life derates are those of the automotive set-up (``flow/common/automotive.tcl``), as in the partition's record.
 
 Paths that touch ``fakeram_256x128`` rest on the memory's typical-only view, so every figure below that involves a memory pin is an **estimate**; the partitions are timed by their Liberty views at the top, and in flat timing by their netlists and SPEFs.
@@ -15,38 +17,38 @@ Paths that touch ``fakeram_256x128`` rest on the memory's typical-only view, so 
      - Path or pin
      - Run
    * - Setup slack, SS, aging derate, func
-     - -135.5 ps (9 of 16,702 endpoints)
-     - ``pix_in_valid[1]`` to ``u_pipe1/pix_in_valid``
-     - top-final-1, ``slack``
+     - -99.1 ps (12 of 16,702 endpoints, 0.39 ns in all)
+     - ``gs_last`` to ``u_gs_rx.ready``
+     - clean-2, ``slack``
    * - Setup slack, SS, flat across the hierarchy
-     - -191.7 ps (427 paths)
+     - -104.5 ps (296 of 58,058 paths, 289 of them from the top into the partitions)
      - ``build/checks/flat_timing/func_SS_setup.txt``
-     - top-final-1, ``make flat-timing``
+     - clean-2, ``make flat-timing``
    * - Hold slack, FF, aging derate on capture clocks
-     - -55.9 ps in function mode (238 endpoints), -72.9 ps in shift mode (253 endpoints)
-     - ``gs_data[12]`` to ``u_gs_rx.data[12]``; ``scan_in[19]`` to ``u_gs_rx.data[111]/SI``
-     - top-final-1, ``slack``
+     - function mode met (+2.5 ps in the flow's summary); shift mode -69.0 ps (10 of 16,694 endpoints)
+     - ``u_xbus.data_stage[197]`` to ``u_xbus.data_stage[183]/SI`` (summary); ``scan_in[17]`` to ``u_gs_rx.data[79]/SI`` (shift)
+     - clean-2, summary of 6_final (FF) and ``slack``
    * - Hold slack, FF, flat across the hierarchy
-     - -43.8 ps (274 paths)
+     - +2.5 ps (none of 57,998 paths violating)
      - ``build/checks/flat_timing/func_FF_hold.txt``
-     - top-final-1, ``make flat-timing``
+     - clean-2, ``make flat-timing``
    * - Worst data transition
-     - 513 ps at SS, 442 ps at TT and 438 ps at FF (limit 80 ps; 4,774, 1,489 and 1,017 pins over)
-     - ``u_gs_rx.grid_frame[1]/SI`` at SS; the pixel crossing into ``u_pipe2/pix_in_rgb[47]`` at TT and FF
-     - top-final-1, ``electrical``
+     - 365.2 ps at SS, 356.5 ps at TT and 353.5 ps at FF (limit 80 ps; 2,228, 1,207 and 643 pins over)
+     - ``output1070/A``, the input of a port buffer
+     - clean-2, ``electrical``
    * - Worst clock transition
-     - 96.3 ps at SS, 90.5 ps at TT, 88.4 ps at FF (limit 60 ps)
-     - ``g_grid_port[0].u_grid_port.cfg_step_y[2]/CLK``
-     - summary of 6_final (SS, FF); top-final-1 ``clocks`` (TT)
+     - 196.5 ps at SS, 186.1 ps at TT, 182.5 ps at FF (limit 60 ps)
+     - ``u_ahb_slave.u_core_sync.stage1[1]/CLK``
+     - summary of 6_final (SS, FF); clean-2 ``clocks`` (TT)
    * - Clock arrival at the registers, SS
-     - ``core_clk`` 588.6 to 678.5 ps, mean 610.2 ps; ``fabric_clk`` 324.9 to 425.1 ps, mean 364.6 ps
+     - ``core_clk`` 500.9 to 615.5 ps, mean 531.6 ps; ``fabric_clk`` 367.6 to 491.6 ps, mean 430.6 ps
      - 6,409 and 1,183 registers
      - summary of 6_final, SS
    * - Trunk-layer share
-     - ``core_clk`` 93.4% of 6,968.4 um, ``fabric_clk`` 91.9% of 1,110.0 um on M6 and M7 (limit 95%)
+     - ``core_clk`` 95.6% of 6,562.3 um, ``fabric_clk`` 97.3% of 1,369.9 um on M6 and M7 (limit 95%)
      - clock wire above the leaf buffers
-     - top-final-1, ``make trunk-share-top``
+     - clean-2, ``make trunk-share-top``
    * - Static IR drop
-     - 3.51% VDD, 3.54% VSS (limit 2.5%; an estimate, as the memories' power is what their Liberty states)
-     - inside ``u_pipe1`` and ``u_pipe0``
-     - top-final-1, ``ir``
+     - 3.52% VDD, 3.53% VSS in sign-off, which lumps each partition's current at one node; 2.63% VDD and 2.32% VSS at the top's own cells with the current spread over the partitions' pins (limit 2.5%; estimates, as the memories' power is what their Liberty states)
+     - inside ``u_pipe1`` and ``u_pipe0`` (sign-off); ``clkbuf_0_u_blend.u_new_fifo.g_entry[2].entry_clk`` (spread)
+     - clean-2, ``ir`` and ``make ir-partitions``
