@@ -162,3 +162,15 @@ Five largest classes of violation at the top in this run, by count: the n-wells 
 cannot see tapped (3,208, a fault of the tool), data transitions over 80 ps (2,228 pins at SS), flat setup
 paths (296), nets with wire on M8 (65) and setup endpoints in sign-off (12); then clock transitions (10 pins),
 shift-mode hold (6 to 10 endpoints), port skew (5 registers) and M8.S.5 (4 markers).
+
+The same layout was then signed off again with the updated pending list (commit cc5c213's rows, whose keys are
+those of this commit), ``signoff run signoff/ltm_top.toml -j 8`` without ``--record``, 46 minutes::
+
+    SIGNOFF OPEN ltm_top (not signed off): 23 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every miss of the top now stands under a row of ``signoff/pending``, and no row is left without a miss.
+
+Not done in this run, and open: keeping the detailed router off M8 (``detailed_route -top_routing_layer``,
+untried), the clock transition at ``u_ahb_slave.u_core_sync``, the port buffers' input slews, shift-mode hold
+on the scan inputs, the top's drop at the blend FIFO's clock buffers, and the partition's trunk share. Memory
+on this machine came within 2.6 GB of its end while both detailed routes ran.

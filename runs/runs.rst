@@ -409,3 +409,13 @@ A dash is a figure that the stage does not give.
      - ltm_pipe pass; ltm_top 4 (M8.S.5)
      - 5,964 / 8,215
      - make_signoff.rst
+   * - top-pending-1
+     - ltm_top
+     - run clean-2's top signed off again with the updated pending list (keys of commit cc5c213), no ``--record``: SIGNOFF OPEN, every miss under a pending row and no stale row
+     - -99.1
+     - -
+     - shift mode -94.9 at SS
+     - -
+     - 4 (M8.S.5, pending)
+     - 8,215
+     - make_signoff.rst
