@@ -301,7 +301,7 @@ A dash is a figure that the stage does not give.
      - ltm_top/06_second_pass.rst
    * - top-eco-3
      - ltm_top
-     - the same round with new cells joined to their fence and a buffer after each gate still slow at ICGx5: legalized, 49,773 nets back to the router; its detailed route stood at 84 violations (81 shorts on M6) after 24 passes and 4 h 54 min when the session ended, no database
+     - the same round with new cells joined to their fence and a buffer after each gate still slow at ICGx5: legalized, 49,773 nets back to the router; its detailed route stood at 84 violations (81 shorts on M6) after 24 passes and 4 h 54 min when the run was stopped, no database
      - -90.0 (after repair, before routing)
      - -25,227
      - -6.8 (after repair, before routing)
@@ -361,7 +361,7 @@ A dash is a figure that the stage does not give.
      - ltm_top/07_third_pass_groundwork.rst
    * - clean-1
      - both
-     - ``make signoff`` from a clean clone of commit df1db70 with an empty build folder; in progress at this commit: the partition's flow ran through to GDS and views in 3 h 30 min, and its final DEF, its ECO database and all four hand-off views (LEF, Liberty at SS, TT and FF) are identical byte for byte to those of run pipe-final-5, which is signed off (the two GDS files differ in bytes, and klayout's strmcmp finds their layouts equal; it returns 1 on the top's GDS against the partition's, as a check that it can fail); the top's stages then started on the third pass's flow (commit b0922b2, pulled into the clone before the top began), and its tree and global route at 8 threads gave the same figures as run top-grt-6 (overflow 173, setup -86.8 ps, TNS -735.2 ps, hold -54.3 ps); its detailed route had started at this commit; the session ended during that route and its build folder did not survive, so run clean-2 started again from a clean clone
+     - ``make signoff`` from a clean clone of commit df1db70 with an empty build folder; in progress at this commit: the partition's flow ran through to GDS and views in 3 h 30 min, and its final DEF, its ECO database and all four hand-off views (LEF, Liberty at SS, TT and FF) are identical byte for byte to those of run pipe-final-5, which is signed off (the two GDS files differ in bytes, and klayout's strmcmp finds their layouts equal; it returns 1 on the top's GDS against the partition's, as a check that it can fail); the top's stages then started on the third pass's flow (commit b0922b2, pulled into the clone before the top began), and its tree and global route at 8 threads gave the same figures as run top-grt-6 (overflow 173, setup -86.8 ps, TNS -735.2 ps, hold -54.3 ps); its detailed route had started at this commit; the run was stopped during that route and its build folder did not survive, so run clean-2 started again from a clean clone
      - -
      - -
      - -
