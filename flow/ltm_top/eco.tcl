@@ -5,9 +5,15 @@ load_slow_fast $build/5_2_route.odb
 set reports $build/reports
 set eco_to 5_3_eco
 
-# The routed wires, extracted in a session of their own; the repair reads them at both corners.
+# The routed wires, extracted in a session of their own; the repair reads them at both corners. Placement
+# estimates are made first and the routed wires read over them, so that a net the repair changes is estimated
+# again from its placement. Without them a changed net had no parasitics at all (EST-0027, wire load models
+# with no wire), which is how the round's hold repair in run clean-2 saw room for setup on gs_last to
+# u_gs_rx.ready, left at -99.1 ps at SS after the round. On run clean-2's route the estimates are optimistic:
+# -5.2 ps of setup where the routed wires give -81.8 ps.
 set spef $build/spef/5_2_route.spef
 proc apply_spef {spef} {
+  estimate_parasitics -placement
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -171,16 +177,153 @@ for {set round 0} {$round < 8} {incr round} {
   set arrivals [routed_clock]
 }
 puts "eco: $added clock balance stages"
+# The parasitics are made again after the clock gates' and the balance's changes: on the first ones alone
+# the next buffer insertion stopped on an inconsistent parasitics state (EST-0104, run top-eco-10).
+read_built_constraints [list apply_spef $spef]
 if {$added} {
-  read_built_constraints [list apply_spef $spef]
   puts "eco: clock after balance (new nets unextracted) [join [lmap {key value} [routed_clock] { format {%s %.1f} $key $value }] {, }] ps"
 }
 
-# new and rerouted nets come back longer than the estimate, so slew is repaired with a margin
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_all 5 10 {}
+# Clock pins at the end of a long wire
+# After the round of run clean-2, ten register clock pins were over the 60 ps limit at TT: 186.1 ps at
+# u_ahb_slave.u_core_sync.stage1[1], which the tree tied to a mid-level net of fabric_clk 72 um from its driver,
+# and up to 105.6 ps on leaf nets of the register tree. Each register clock pin over clock_sink_slew at the slow
+# corner on the first route's wires gets a buffer of its own, halfway between its net's driver and the pin, or
+# beside the pin where halfway lies in a partition or a memory. The limit is under the sign-off's, since the
+# round routes every net again.
+set clock_sink_slew 40.0
+proc in_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+# the pins are listed first: a changed net is estimated again from its placement, which would hide the others
+set slow_sinks {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_sink_slew} {
+    lappend slow_sinks [list $pin $slew]
+  }
+}
+set sink_buffers 0
+foreach sink $slow_sinks {
+  lassign $sink pin slew
+  set name [get_full_name $pin]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  if {[llength $driver] == 1 && ![$driver is_top_level_port]} {
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$driver_inst getLocation] dx dy
+    set mx [expr {($x + $dx) / 2}]
+    set my [expr {($y + $dy) / 2}]
+    if {![in_macro $mx $my]} {
+      set x $mx
+      set y $my
+    }
+  }
+  set buffer [get_full_name [insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_sink_$sink_buffers -net_name clock_sink_$sink_buffers]]
+  puts [format "eco: %s at %.1f ps on %s takes %s" $name $slew [get_full_name [get_nets -of_objects $driver]] $buffer]
+  incr sink_buffers
+}
+puts "eco: $sink_buffers clock sink buffers"
+
+# Hold buffers on paths that miss setup
+# In run clean-2 the round's hold repair came after its setup repair, and five hold buffers it put on gs_last
+# to u_gs_rx.ready, with two from the tree's repair, left that path at -99.1 ps of setup at SS while its hold
+# slack at FF stood at +85 ps. A hold buffer on a path that misses setup is taken out when the hold slack through
+# its output, less its own delay, stays at or above the margin at both corners.
+proc trim_hold_buffers {margin} {
+  set tried {}
+  set removed 0
+  while {1} {
+    set candidate ""
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -sort_by_slack -group_path_count 200 \
+        -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![regexp {^hold\d+$} $name] || $name in $tried} continue
+        lappend tried $name
+        set input [get_pins $name/A]
+        set delay [expr {max([get_property $pin arrival_min_rise] - [get_property $input arrival_min_rise], \
+          [get_property $pin arrival_min_fall] - [get_property $input arrival_min_fall])}]
+        if {[get_property $pin slack_min] - $delay >= $margin} {
+          set candidate $name
+          break
+        }
+      }
+      if {$candidate ne ""} break
+    }
+    if {$candidate eq ""} break
+    set before [worst_slack -max]
+    remove_buffers [get_cells $candidate]
+    incr removed
+    puts [format "eco: hold buffer %s taken out (worst setup %.1f -> %.1f ps, worst hold %.1f ps)" $candidate \
+      $before [worst_slack -max] [worst_slack -min]]
+  }
+  puts "eco: $removed hold buffers taken out of paths that miss setup"
+}
+
+proc report_slacks {label} {
+  puts [format "eco: %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" $label [worst_slack -max] \
+    [total_negative_slack -max] [worst_slack -min]]
+}
+
+# Hold in shift mode, by the shift mode's own SDC read over the function mode's, as the round's last repair.
+# In run clean-2 the round repaired shift hold only between flops, in the function mode's SDC with the scan
+# flops' SE held at 1, which has no hold requirement at the scan inputs, and shift mode missed hold by 94.9 ps
+# at SS from scan_in[17] to u_gs_rx.data[79]/SI. Each SDC sets the same exceptions on the resets and crossings,
+# which the later one overrides; the function mode's exceptions on the scan ports are taken off by hand. A
+# first try without that (run top-eco-8, stopped) left the function mode's bound of one core period on the scan
+# inputs under the shift mode's input delay of 3 ns, so that the hold repair, which keeps setup, fixed none of
+# the 10 shift misses. Shift mode must then have no setup miss. The session does not go back to function mode:
+# an input delay given with a reference pin cannot be taken off again, and nothing after this step times.
+proc repair_shift_hold {margin} {
+  read_built_constraints {} constraints/ltm_top_shift.sdc
+  unset_path_exceptions -from [get_ports scan_in*]
+  unset_path_exceptions -to [get_ports scan_out*]
+  report_slacks "shift mode before its hold repair"
+  if {[worst_slack -max] < 0} {
+    error "eco: shift mode misses setup, so function-mode constraints are left over"
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  report_slacks "shift mode after its hold repair"
+}
+
+# New and rerouted nets come back longer than the estimate, so slew is repaired with a margin. Setup comes
+# first, then hold in function mode; then the hold buffers on paths that miss setup come out again, setup is
+# repaired once more with the hold buffers kept, and the last function-mode hold repair adds none that would
+# miss setup. Shift-mode hold comes last. repair_design passes over nets held by case analysis, so the test
+# inputs are freed while it runs.
+proc repair_design_free {args} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+# The round's own view of setup was -56.5 ps in run clean-2 and the routed result -99.1 ps, so setup is
+# repaired with a margin of 15 ps.
+set setup_margin 15
+repair_design_free -slew_margin 20 -verbose
+report_slacks "after the slew repair"
+repair_timing -setup -setup_margin $setup_margin -verbose
+report_slacks "after the setup repair"
+repair_timing -hold -hold_margin 10 -verbose
+report_slacks "after the hold repair"
+trim_hold_buffers 10
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+report_slacks "after the second setup repair"
+repair_timing -hold -hold_margin 10 -verbose
+repair_design_free -slew_margin 20
+report_slacks "function mode after the last repair"
+repair_shift_hold 10
 
 # New cells inside a fence join it, or the placer must take them out of it: one hold buffer found no
 # site within reach of the north row strip (DPL-0036, run top-eco-2).
@@ -258,7 +401,12 @@ foreach net [$block getNets] {
 }
 puts "eco: $dropped M8 guides dropped"
 
-# a pin left without access stops the router; its nets are unrouted too and it runs again
+# The database before the detailed route, with its guides, for a detailed route on its own.
+write_db $build/${eco_to}_guides.odb
+
+# a pin left without access stops the router; its nets are unrouted too and it runs again. The detailed router
+# takes its layers from set_routing_layers alone: its own -top_routing_layer is refused as deprecated
+# (DRT-0510, run top-eco-11), and with M2 to M7 set here it still left wire on M8 on 65 nets (run clean-2).
 set_routing_layers -signal M2-M7 -clock M6-M7
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt \
