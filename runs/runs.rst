@@ -419,3 +419,73 @@ A dash is a figure that the stage does not give.
      - 4 (M8.S.5, pending)
      - 8,215
      - make_signoff.rst
+   * - top-eco-8
+     - ltm_top
+     - the ECO round on run clean-2's stage route with shift-mode hold by the shift SDC, the function mode read back after it: the function mode's bound on the scan inputs stayed under the shift mode's input delays, no shift miss repaired, function-mode setup -2,724.5 ps at the scan ports; stopped before its global route
+     - -81.8 (routed, before repair)
+     - -435.5
+     - -54.0
+     - -
+     - -
+     - -
+     - ltm_top/08_eco_repair_order.rst
+   * - top-eco-9
+     - ltm_top
+     - the new repair order with shift mode last, before placement estimates were put under the routed wires (not committed): setup -56.5, hold +10.0, shift hold +10.0 on its own view; ended at its detailed route (DRT-0510)
+     - -56.5 (own view)
+     - -59.4
+     - +10.0
+     - -
+     - -
+     - -
+     - ltm_top/08_eco_repair_order.rst
+   * - top-eco-10
+     - ltm_top
+     - with placement estimates under the routed wires: stopped at its first clock sink buffer (EST-0104)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ltm_top/08_eco_repair_order.rst
+   * - top-eco-11
+     - ltm_top
+     - the same with the parasitics made again after the clock gates: ended at its detailed route, whose ``-top_routing_layer`` is refused (DRT-0510)
+     - -19.2 (own view)
+     - -36.0
+     - +10.0
+     - 191
+     - -
+     - -
+     - ltm_top/08_eco_repair_order.rst
+   * - top-eco-12
+     - ltm_top
+     - the ECO round of commit c62ce5b, whole, on run clean-2's stage route: 20 clock sink buffers, 3,225 slew and 2,191 hold buffers, global route from scratch, detailed route 48 minutes to 0 violations
+     - -19.2 (own view)
+     - -36.0
+     - +10.0
+     - 191
+     - 0
+     - -
+     - ltm_top/08_eco_repair_order.rst
+   * - top-ecodr-1
+     - ltm_top
+     - top-eco-12's guides routed with an obstruction on M8 over the die: 8 shorts on M6 after 33 passes, stopped
+     - -
+     - -
+     - -
+     - -
+     - 8 (stopped)
+     - -
+     - ltm_top/08_eco_repair_order.rst
+   * - top-final-2
+     - ltm_top
+     - final database, GDS, summaries, ``signoff run --record`` and the top's project checks on top-eco-12
+     - -33.0 (-37.2 at ``gs_ready``; flat -97.5)
+     - -248.9 (summary)
+     - -23.5 at SS, -26.8 at FF, both modes
+     - 191 (ECO)
+     - pass (327 of 1,634 windows)
+     - 8,253.5
+     - ltm_top/08_eco_repair_order.rst
