@@ -489,3 +489,13 @@ A dash is a figure that the stage does not give.
      - pass (327 of 1,634 windows)
      - 8,253.5
      - ltm_top/08_eco_repair_order.rst
+   * - top-pending-2
+     - ltm_top
+     - run top-final-2's top signed off again with the pending list of commit 5d4cbce (output-setup row added, M8.S.5 row removed), no ``--record``: SIGNOFF OPEN, every miss under a pending row and no stale row (open: routing, ir, lvs, slack, clocks, electrical; DRC passes)
+     - -33.0
+     - -
+     - -26.8 at FF
+     - -
+     - pass
+     - 8,254
+     - ltm_top/08_eco_repair_order.rst

@@ -103,8 +103,9 @@ Result (run top-final-2)
 ``signoff run signoff/ltm_top.toml --record -j 8`` on the final database of top-eco-12 took about 49 minutes
 (the DRC deck 2,919 s). It gave SIGNOFF FAIL on two items that the pending list did not yet match: the
 output-setup item, which missed for the first time (a row was added), and the DRC row for M8.S.5, under which
-nothing failed any more (the row was removed). The pending list of that commit is signed off again in run
-top-pending-2. The figures against run clean-2:
+nothing failed any more (the row was removed). With the pending list of commit 5d4cbce, the same
+database signed off again without ``--record`` (run top-pending-2, 48 minutes) gives SIGNOFF OPEN: every miss
+under a pending row and no stale row; open: routing, ir, lvs, slack, clocks, electrical. The figures against run clean-2:
 
 .. list-table::
    :header-rows: 1

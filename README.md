@@ -7,7 +7,7 @@ The design is implemented in ASAP7 at 1.06 GHz under end-of-life derates: the pa
 
 ![ltm_top routed](runs/ltm_top/route.png)
 
-The design is **not signed off** as a whole. The partition `ltm_pipe` is: its whole `signoff` run gives SIGNOFF PASS, first in run pipe-final-5 (runs/ltm_pipe/07_hand_eco.rst) and again, with every figure the same, in `make signoff` from a clean clone (run clean-2, runs/make_signoff.rst). The top `ltm_top` is routed to GDS through its ECO round (run top-final-2: the ECO round of commit c62ce5b on the stage route of run clean-2, runs/ltm_top/08_eco_repair_order.rst), and its whole `signoff` does not pass: setup -33.0 ps at SS (-37.2 ps at the output `gs_ready`), hold -26.8 ps at FF in both modes, slew, clock slew on one pin and port skew, 69 nets with short jogs on M8, static IR drop (2.58% at the top's own cells by the project's solve; the tool's 3.52% lumps each partition's current) and the n-well item open as a fault of the tool. Every miss is listed in `signoff/pending`.
+The design is **not signed off** as a whole. The partition `ltm_pipe` is: its whole `signoff` run gives SIGNOFF PASS, first in run pipe-final-5 (runs/ltm_pipe/07_hand_eco.rst) and again, with every figure the same, in `make signoff` from a clean clone (run clean-2, runs/make_signoff.rst). The top `ltm_top` is routed to GDS through its ECO round (run top-final-2: the ECO round of commit c62ce5b on the stage route of run clean-2, runs/ltm_top/08_eco_repair_order.rst), and its whole `signoff` gives SIGNOFF OPEN with the current pending list (run top-pending-2): setup -33.0 ps at SS (-37.2 ps at the output `gs_ready`), hold -26.8 ps at FF in both modes, slew, clock slew on one pin and port skew, 69 nets with short jogs on M8, static IR drop (2.58% at the top's own cells by the project's solve; the tool's 3.52% lumps each partition's current) and the n-well item open as a fault of the tool. Every miss is listed in `signoff/pending`.
 The picture shows the routed top of run top-final-2 (cells and M6 and M7 wires): four partitions in two rows, crossed by the pixel buses on M7, around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
 ## Targets and results
