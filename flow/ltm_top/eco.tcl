@@ -31,6 +31,67 @@ foreach vt {L R SL} {
 }
 
 set block [ord::get_db_block]
+
+# Nets whose pins the clock steps below change or move. The routed wires are read again after those steps, from a
+# copy of the extraction without these nets, so that they keep the estimate from their new placement: read over it,
+# the old wires of a net that had lost a pin, or gained one, gave that pin no parasitics at all.
+set ::changed_nets {}
+proc note_net {net} {
+  if {$net ne "" && $net ne "NULL"} {
+    lappend ::changed_nets [$net getName]
+  }
+}
+proc note_inst_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      note_net [$iterm getNet]
+    }
+  }
+}
+proc spef_key {name} { string map {\\ {}} $name }
+proc filter_spef {from to nets} {
+  set wanted [dict create]
+  foreach name $nets {
+    dict set wanted [spef_key $name] 1
+  }
+  set ids [dict create]
+  set in [open $from]
+  set out [open $to w]
+  set section head
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$section eq "map"} {
+      if {[regexp {^\*(\d+)\s+(\S+)} $line -> id name]} {
+        if {[dict exists $wanted [spef_key $name]]} {
+          dict set ids *$id 1
+        }
+      } elseif {[string match {\**} $line]} {
+        set section body
+      }
+    } elseif {$line eq "*NAME_MAP"} {
+      set section map
+    }
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+      if {[dict exists $ids $name] || [dict exists $wanted [spef_key $name]]} {
+        incr dropped
+        while {[gets $in line] >= 0 && ![string match {\*END*} $line]} {}
+        continue
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  puts "eco: $dropped of [llength [lsort -unique $nets]] changed nets left out of the routed parasitics"
+}
+
+# the routed wires again, without the changed nets
+proc refresh_parasitics {} {
+  set unchanged $::build/spef/5_3_eco_unchanged.spef
+  filter_spef $::spef $unchanged $::changed_nets
+  read_built_constraints [list apply_spef $unchanged]
+}
+
 proc snapshot {block} {
   set state {}
   foreach inst [$block getInsts] {
@@ -65,6 +126,7 @@ foreach inst [$block getInsts] {
   # a gate far from its subtree stays slow at its largest size, so a buffer beside it takes the net
   if {[get_property $pin slew_max] > $gate_slew} {
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lappend ::changed_nets [get_full_name [get_nets -of_objects $pin]]
     lassign [$inst getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     set buffer [get_full_name [insert_buffer -load_pins $loads -buffer_cell BUFx24_ASAP7_75t_L \
@@ -75,6 +137,158 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $resized_gates clock gates resized"
+
+# Clock roots apart
+# The blend engine's FIFOs interleave their entries, so the roots of the eight gated entry clocks of each FIFO stood
+# within 2 um of each other at the centre of the same loads: in run top-final-2 the project's drop analysis found
+# its worst top cells there, 2.58% on VDD at clkbuf_0_u_blend.u_new_fifo.g_entry[5].entry_clk and 2.33% on VSS at
+# g_entry[0], against 2.5%. Roots of gated clocks that stand within root_group_distance of each other are set on
+# a ring of root_ring_radius round their common centre, in the order of their names, after the gates are sized
+# on the routed wires.
+set dbu [$block getDbUnitsPerMicron]
+set root_group_distance 3.0
+set root_ring_radius 8.0
+set roots {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_0_u_.*_clk$} [$inst getName]]} {
+    lappend roots $inst
+  }
+}
+set roots [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $roots]
+set spread 0
+while {[llength $roots]} {
+  set roots [lassign $roots first]
+  lassign [$first getLocation] fx fy
+  set group [list $first]
+  set rest {}
+  foreach inst $roots {
+    lassign [$inst getLocation] x y
+    if {abs($x - $fx) + abs($y - $fy) <= $root_group_distance * $dbu} {
+      lappend group $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set roots $rest
+  if {[llength $group] < 3} continue
+  set cx 0.0
+  set cy 0.0
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    set cx [expr {$cx + $x / double([llength $group])}]
+    set cy [expr {$cy + $y / double([llength $group])}]
+  }
+  set index 0
+  foreach inst $group {
+    set angle [expr {2 * 3.14159265358979 * $index / [llength $group]}]
+    $inst setLocation [expr {round($cx + $root_ring_radius * $dbu * cos($angle))}] \
+      [expr {round($cy + $root_ring_radius * $dbu * sin($angle))}]
+    note_inst_nets $inst
+    incr index
+    incr spread
+  }
+  puts [format "eco: %d clock roots round (%.1f, %.1f) set %.1f um apart from there" [llength $group] \
+    [expr {$cx / $dbu}] [expr {$cy / $dbu}] $root_ring_radius]
+}
+puts "eco: $spread clock roots moved"
+if {$spread} {
+  refresh_parasitics
+}
+
+# Register tree: late branches
+# The tree was built on estimated wires, on which the register tree's west branch, whose buffers stand among and
+# beside the staging memories, comes 30 ps ahead of the east one. On the routed wires it comes 59 ps behind on the
+# stage's route and 70 ps behind on the ECO round's (runs clean-2 and top-final-2, from each route's own
+# extraction at SS): 1,409 registers at 585 to 623 ps against 505 to 547 ps for the other 5,000, which put every
+# core_clk port register of run top-final-2 over the port-skew limit and left the grid stream's ready register
+# 37 ps short at its port. A branch of the register tree whose registers come later than the mean of all the top's
+# core_clk registers by more than late_branch_tolerance takes SLVT buffers (same footprint, run top-eco-13's trial
+# on the stage route: 633 to 599 ps against a mean of 583 ps), and if still late, its clock from the net ahead of
+# the tree's root, which spares it the root's stage.
+set late_branch_tolerance 12.0
+proc clock_subtree {inst} {
+  set buffers {}
+  set sinks {}
+  set todo [list $inst]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    lappend buffers $current
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+          lappend todo [$load getInst]
+        } elseif {![$master isBlock] && [[$load getMTerm] getName] eq "CLK"} {
+          lappend sinks "[[$load getInst] getName]/CLK"
+        }
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set core_registers {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock == 1"] {
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {![$master isBlock]} {
+    lappend core_registers [get_full_name $pin]
+  }
+}
+set tree_root ""
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_0_.*_net_regs$} [$inst getName]]} {
+    set tree_root $inst
+  }
+}
+if {$tree_root eq ""} {
+  error "eco: the register tree's root buffer is missing"
+}
+set ahead_net [[$tree_root findITerm A] getNet]
+set branches {}
+foreach load [[[$tree_root findITerm Y] getNet] getITerms] {
+  if {[$load isInputSignal]} {
+    lappend branches [$load getInst]
+  }
+}
+set moved_branches 0
+foreach branch $branches {
+  lassign [clock_subtree $branch] buffers sinks
+  set mean [mean_arrival $core_registers]
+  set late [expr {[mean_arrival $sinks] - $mean}]
+  puts [format "eco: branch %s, %d buffers, %d registers, %.1f ps after the mean of %d registers (%.1f ps)" \
+    [$branch getName] [llength $buffers] [llength $sinks] $late [llength $core_registers] $mean]
+  if {$late <= $late_branch_tolerance} continue
+  set swapped 0
+  foreach inst $buffers {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF.*_ASAP7_75t_(L|R)$} $master]} {
+      replace_cell [get_cells [$inst getName]] [regsub {_(L|R)$} $master _SL]
+      incr swapped
+    }
+  }
+  set late [expr {[mean_arrival $sinks] - [mean_arrival $core_registers]}]
+  puts [format "eco: branch %s: %d buffers in SLVT, now %.1f ps after the mean" [$branch getName] $swapped $late]
+  if {$late <= $late_branch_tolerance} continue
+  # The net that gains the pin is estimated again; the one that loses it keeps its routed wires, the branch to the
+  # lost pin included, which errs on the slow side.
+  note_net $ahead_net
+  set pin [get_pins [$branch getName]/A]
+  disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+  connect_pin [$ahead_net getName] $pin
+  refresh_parasitics
+  incr moved_branches
+  puts [format "eco: branch %s takes its clock from %s, ahead of %s; now %.1f ps after the mean of %.1f ps" \
+    [$branch getName] [$ahead_net getName] [$tree_root getName] \
+    [expr {[mean_arrival $sinks] - [mean_arrival $core_registers]}] [mean_arrival $core_registers]]
+}
 
 # Clock balance on the routed wires
 # The tree was balanced on estimated wires. On the routed ones the partitions' registers and the top's
@@ -150,6 +364,7 @@ proc add_stage {key index} {
     set near $first
   }
   lassign [$near getLocation] x y
+  lappend ::changed_nets [get_full_name [get_nets -of_objects [lindex [get_pins $loads] 0]]]
   set buffer [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx24_ASAP7_75t_L \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clock_balance_${key}_$index -net_name clock_balance_${key}_$index]]
@@ -179,9 +394,53 @@ for {set round 0} {$round < 8} {incr round} {
 puts "eco: $added clock balance stages"
 # The parasitics are made again after the clock gates' and the balance's changes: on the first ones alone
 # the next buffer insertion stopped on an inconsistent parasitics state (EST-0104, run top-eco-10).
-read_built_constraints [list apply_spef $spef]
+refresh_parasitics
 if {$added} {
   puts "eco: clock after balance (new nets unextracted) [join [lmap {key value} [routed_clock] { format {%s %.1f} $key $value }] {, }] ps"
+}
+
+# Partition clock offsets
+# Balanced to the registers' mean, run top-final-2 still missed setup by 33.0 ps at SS from pix_in_valid[0] into
+# u_pipe0, a crossing of about 150 um, while that partition's input paths held 56 ps of hold slack at FF and its
+# output paths 365 ps of setup slack at SS. A partition whose input paths miss setup, while its input paths' hold
+# and its output paths' setup leave room for a stage (about 20 ps at SS, 12 ps at FF), takes one more stage on its
+# clock, at most two.
+proc partition_slacks {name} {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin is_clock] || [get_full_name $pin] eq "$name/core_clk"} continue
+    lappend inputs $pin
+  }
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set result {}
+  foreach {key delay side pins} [list setup_in max -to $inputs hold_in min -to $inputs \
+      setup_out max -through $outputs hold_out min -through $outputs] {
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay $delay $side $pins -group_path_count 1 -sort_by_slack] {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    dict set result $key $slack
+  }
+  return $result
+}
+set offset_stages 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ltm_pipe"} continue
+  set name [$inst getName]
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set slacks [partition_slacks $name]
+    puts "eco: $name: [join [lmap {key value} $slacks { format {%s %.1f} $key $value }] {, }] ps"
+    if {!([dict get $slacks setup_in] < 0 && [dict get $slacks hold_in] >= 30 \
+        && [dict get $slacks setup_out] >= 40)} break
+    add_stage $name $added
+    incr added
+    incr offset_stages
+    puts "eco: $name takes a clock stage for its input paths' setup"
+  }
+}
+puts "eco: $offset_stages clock offset stages"
+if {$offset_stages} {
+  refresh_parasitics
 }
 
 # Clock pins at the end of a long wire
@@ -189,14 +448,17 @@ if {$added} {
 # u_ahb_slave.u_core_sync.stage1[1], which the tree tied to a mid-level net of fabric_clk 72 um from its driver,
 # and up to 105.6 ps on leaf nets of the register tree. Each register clock pin over clock_sink_slew at the slow
 # corner on the first route's wires gets a buffer of its own, halfway between its net's driver and the pin, or
-# beside the pin where halfway lies in a partition or a memory. The limit is under the sign-off's, since the
-# round routes every net again.
+# beside the pin where halfway lies in a partition or a memory or within 3 um of one: in run top-final-2 the buffer
+# for u_ahb_slave.u_core_sync.stage1[1] stood in the 12 um channel between two staging memories, and its wire to
+# the pin ran 45 um down the channel and back up on M3, at 79.7 ps at TT. The limit is under the sign-off's, since
+# the round routes every net again.
 set clock_sink_slew 40.0
-proc in_macro {x y} {
+proc in_macro {x y {halo 0}} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo \
+        && $y <= [$box yMax] + $halo} {
       return 1
     }
   }
@@ -221,7 +483,7 @@ foreach sink $slow_sinks {
     lassign [$driver_inst getLocation] dx dy
     set mx [expr {($x + $dx) / 2}]
     set my [expr {($y + $dy) / 2}]
-    if {![in_macro $mx $my]} {
+    if {![in_macro $mx $my [expr {3 * $dbu}]]} {
       set x $mx
       set y $my
     }
@@ -233,6 +495,25 @@ foreach sink $slow_sinks {
   incr sink_buffers
 }
 puts "eco: $sink_buffers clock sink buffers"
+
+# The buffers' wires are estimated here, and came out longer once routed: in run top-final-2 the register behind
+# clock_sink_18 got its clock 57 ps after its leaf buffer at FF, more than the round had reckoned with, and its scan
+# input missed hold by 26.8 ps. The registers behind these buffers are repaired with sink_hold_extra more hold
+# uncertainty than the SDC's. A pin's uncertainty replaces its clock's, so the setup value is set there too.
+set sink_hold_extra 40.0
+set sdc_text [read [set sdc_file [open $func_sdc]]]
+close $sdc_file
+foreach sink $slow_sinks {
+  set pin [lindex $sink 0]
+  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+  foreach kind {setup hold} {
+    if {![regexp "set_clock_uncertainty -$kind (\\S+) \\\[get_clocks $clock\\\]" $sdc_text -> sdc_uncertainty($kind)]} {
+      error "eco: no $kind uncertainty for $clock in $func_sdc"
+    }
+  }
+  set_clock_uncertainty -setup $sdc_uncertainty(setup) $pin
+  set_clock_uncertainty -hold [expr {$sdc_uncertainty(hold) + $sink_hold_extra}] $pin
+}
 
 # Hold buffers on paths that miss setup
 # In run clean-2 the round's hold repair came after its setup repair, and five hold buffers it put on gs_last
@@ -311,19 +592,22 @@ proc repair_design_free {args} {
 # The round's own view of setup was -56.5 ps in run clean-2 and the routed result -99.1 ps, so setup is
 # repaired with a margin of 15 ps.
 set setup_margin 15
+# In run top-final-2 the round's own view left hold at +10.0 ps, its margin, and sign-off found 55 endpoints at FF
+# short by up to 3 ps besides the one behind a clock sink buffer, so the margin is 15 ps.
+set hold_margin 15
 repair_design_free -slew_margin 20 -verbose
 report_slacks "after the slew repair"
 repair_timing -setup -setup_margin $setup_margin -verbose
 report_slacks "after the setup repair"
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 report_slacks "after the hold repair"
-trim_hold_buffers 10
+trim_hold_buffers $hold_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 report_slacks "after the second setup repair"
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design_free -slew_margin 20
 report_slacks "function mode after the last repair"
-repair_shift_hold 10
+repair_shift_hold $hold_margin
 
 # New cells inside a fence join it, or the placer must take them out of it: one hold buffer found no
 # site within reach of the north row strip (DPL-0036, run top-eco-2).
