@@ -41,13 +41,6 @@ proc note_net {net} {
     lappend ::changed_nets [$net getName]
   }
 }
-proc note_inst_nets {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-      note_net [$iterm getNet]
-    }
-  }
-}
 proc spef_key {name} { string map {\\ {}} $name }
 proc filter_spef {from to nets} {
   set wanted [dict create]
@@ -138,63 +131,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $resized_gates clock gates resized"
 
-# Clock roots apart
-# The blend engine's FIFOs interleave their entries, so the roots of the eight gated entry clocks of each FIFO stood
-# within 2 um of each other at the centre of the same loads: in run top-final-2 the project's drop analysis found
-# its worst top cells there, 2.58% on VDD at clkbuf_0_u_blend.u_new_fifo.g_entry[5].entry_clk and 2.33% on VSS at
-# g_entry[0], against 2.5%. Roots of gated clocks that stand within root_group_distance of each other are set on
-# a ring of root_ring_radius round their common centre, in the order of their names, after the gates are sized
-# on the routed wires.
-set dbu [$block getDbUnitsPerMicron]
-set root_group_distance 3.0
-set root_ring_radius 8.0
-set roots {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_0_u_.*_clk$} [$inst getName]]} {
-    lappend roots $inst
-  }
-}
-set roots [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $roots]
-set spread 0
-while {[llength $roots]} {
-  set roots [lassign $roots first]
-  lassign [$first getLocation] fx fy
-  set group [list $first]
-  set rest {}
-  foreach inst $roots {
-    lassign [$inst getLocation] x y
-    if {abs($x - $fx) + abs($y - $fy) <= $root_group_distance * $dbu} {
-      lappend group $inst
-    } else {
-      lappend rest $inst
-    }
-  }
-  set roots $rest
-  if {[llength $group] < 3} continue
-  set cx 0.0
-  set cy 0.0
-  foreach inst $group {
-    lassign [$inst getLocation] x y
-    set cx [expr {$cx + $x / double([llength $group])}]
-    set cy [expr {$cy + $y / double([llength $group])}]
-  }
-  set index 0
-  foreach inst $group {
-    set angle [expr {2 * 3.14159265358979 * $index / [llength $group]}]
-    $inst setLocation [expr {round($cx + $root_ring_radius * $dbu * cos($angle))}] \
-      [expr {round($cy + $root_ring_radius * $dbu * sin($angle))}]
-    note_inst_nets $inst
-    incr index
-    incr spread
-  }
-  puts [format "eco: %d clock roots round (%.1f, %.1f) set %.1f um apart from there" [llength $group] \
-    [expr {$cx / $dbu}] [expr {$cy / $dbu}] $root_ring_radius]
-}
-puts "eco: $spread clock roots moved"
-if {$spread} {
-  refresh_parasitics
-}
-
 # Register tree: late branches
 # The tree was built on estimated wires, on which the register tree's west branch, whose buffers stand among and
 # beside the staging memories, comes 30 ps ahead of the east one. On the routed wires it comes 59 ps behind on the
@@ -202,9 +138,15 @@ if {$spread} {
 # extraction at SS): 1,409 registers at 585 to 623 ps against 505 to 547 ps for the other 5,000, which put every
 # core_clk port register of run top-final-2 over the port-skew limit and left the grid stream's ready register
 # 37 ps short at its port. A branch of the register tree whose registers come later than the mean of all the top's
-# core_clk registers by more than late_branch_tolerance takes SLVT buffers (same footprint, run top-eco-13's trial
-# on the stage route: 633 to 599 ps against a mean of 583 ps), and if still late, its clock from the net ahead of
-# the tree's root, which spares it the root's stage.
+# core_clk registers by more than late_branch_tolerance takes SLVT buffers (same footprint, so the routed wires
+# stay valid; a trial on the stage route gave 633 to 599 ps against a mean of 583 ps).
+# Run top-eco-13 also took the branch's clock from the net ahead of the tree's root. On the placement estimate
+# of that net the branch came 21 ps before the mean, so the round's hold repair left paths from the east branch
+# into the west one alone; routed, the net was long and the branch still came 23 ps after the mean at SS and
+# 50 ps at FF, and sign-off found 385 hold misses at FF (-41.9 ps). The step is left out again.
+# The same run set the eight gated clock roots of each blend FIFO apart on a ring of 8 um, for the drop at those
+# roots (2.58% on VDD in run top-final-2); the project's drop analysis then gave 2.55% on VDD and 2.58% on VSS,
+# the worst now at another root, so that step is left out as well.
 set late_branch_tolerance 12.0
 proc clock_subtree {inst} {
   set buffers {}
@@ -251,14 +193,12 @@ foreach inst [$block getInsts] {
 if {$tree_root eq ""} {
   error "eco: the register tree's root buffer is missing"
 }
-set ahead_net [[$tree_root findITerm A] getNet]
 set branches {}
 foreach load [[[$tree_root findITerm Y] getNet] getITerms] {
   if {[$load isInputSignal]} {
     lappend branches [$load getInst]
   }
 }
-set moved_branches 0
 foreach branch $branches {
   lassign [clock_subtree $branch] buffers sinks
   set mean [mean_arrival $core_registers]
@@ -276,18 +216,6 @@ foreach branch $branches {
   }
   set late [expr {[mean_arrival $sinks] - [mean_arrival $core_registers]}]
   puts [format "eco: branch %s: %d buffers in SLVT, now %.1f ps after the mean" [$branch getName] $swapped $late]
-  if {$late <= $late_branch_tolerance} continue
-  # The net that gains the pin is estimated again; the one that loses it keeps its routed wires, the branch to the
-  # lost pin included, which errs on the slow side.
-  note_net $ahead_net
-  set pin [get_pins [$branch getName]/A]
-  disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
-  connect_pin [$ahead_net getName] $pin
-  refresh_parasitics
-  incr moved_branches
-  puts [format "eco: branch %s takes its clock from %s, ahead of %s; now %.1f ps after the mean of %.1f ps" \
-    [$branch getName] [$ahead_net getName] [$tree_root getName] \
-    [expr {[mean_arrival $sinks] - [mean_arrival $core_registers]}] [mean_arrival $core_registers]]
 }
 
 # Clock balance on the routed wires
