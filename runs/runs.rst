@@ -499,3 +499,43 @@ A dash is a figure that the stage does not give.
      - pass
      - 8,254
      - ltm_top/08_eco_repair_order.rst
+   * - top-eco-13
+     - ltm_top
+     - the ECO round of commit 1feb495 on run clean-2's stage route: west branch of the register tree in SLVT and clocked ahead of the root, FIFO clock roots on a ring, 16 clock sink buffers, detailed route to 0 violations
+     - -5.5 (own view)
+     - -5.5
+     - +15.0
+     - 189
+     - 0
+     - -
+     - ltm_top/09_clock_balance.rst
+   * - top-final-3
+     - ltm_top
+     - final database, GDS, summaries, ``signoff run --record`` and the top's project checks on top-eco-13: SIGNOFF FAIL (drc: 2 M8.S.5 markers)
+     - -50.0 (-18.0 at ``gs_ready``; flat -118.1)
+     - -101.7 (summary)
+     - -14.6 at TT, -41.9 at FF, both modes; SS passes
+     - 189 (ECO)
+     - 2 M8.S.5 (327 of 1,634 windows)
+     - 8,287.5
+     - ltm_top/09_clock_balance.rst
+   * - top-eco-14
+     - ltm_top
+     - the ECO round of commit 417f3a8 (top-eco-13 without the move of the branch's clock or the ring of roots): one clock stage for ``u_pipe0``, detailed route to 0 violations
+     - -4.5 (own view)
+     - -4.5
+     - +15.0
+     - 167
+     - 0
+     - -
+     - ltm_top/09_clock_balance.rst
+   * - top-final-4
+     - ltm_top
+     - final database, GDS and summaries on top-eco-14; not signed off
+     - -17.9 (summary)
+     - -25.5 (summary)
+     - +4.6 at FF (summary)
+     - 167 (ECO)
+     - -
+     - -
+     - ltm_top/09_clock_balance.rst

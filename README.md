@@ -8,6 +8,7 @@ The design is implemented in ASAP7 at 1.06 GHz under end-of-life derates: the pa
 ![ltm_top routed](runs/ltm_top/route.png)
 
 The design is **not signed off** as a whole. The partition `ltm_pipe` is: its whole `signoff` run gives SIGNOFF PASS, first in run pipe-final-5 (runs/ltm_pipe/07_hand_eco.rst) and again, with every figure the same, in `make signoff` from a clean clone (run clean-2, runs/make_signoff.rst). The top `ltm_top` is routed to GDS through its ECO round (run top-final-2: the ECO round of commit c62ce5b on the stage route of run clean-2, runs/ltm_top/08_eco_repair_order.rst), and its whole `signoff` gives SIGNOFF OPEN with the current pending list (run top-pending-2): setup -33.0 ps at SS (-37.2 ps at the output `gs_ready`), hold -26.8 ps at FF in both modes, slew, clock slew on one pin and port skew, 69 nets with short jogs on M8, static IR drop (2.58% at the top's own cells by the project's solve; the tool's 3.52% lumps each partition's current) and the n-well item open as a fault of the tool. Every miss is listed in `signoff/pending`.
+The top's latest sign-off is run top-final-3 (the ECO round of commit 1feb495, runs/ltm_top/09_clock_balance.rst), which rebalanced the register tree's late west branch on routed wires: port skew 47.5 ps at SS (from 91.0 ps; 1 of 133 port registers over 47.2 ps), setup -50.0 ps at SS on 3 endpoints (from 20), output setup -18.0 ps at `gs_ready`, the pixel inputs' setup met; but hold -41.9 ps at FF on 385 endpoints (-14.6 ps at TT), from the east branch into the west one, whose clock that round's hold repair saw early on an estimated net, a clock transition of 100.3 ps at TT on one pin, 2 M8.S.5 markers in DRC (SIGNOFF FAIL on drc, the rest open as listed), and `make ir-partitions` 2.58% on VSS. Its `--record` rewrote `runs/signoff.csv`, and `signoff/pending` gives its figures first. The flow as committed (commit 417f3a8, without that round's move of the branch's clock) ran through its ECO round and final database (runs top-eco-14 and top-final-4) but was not signed off; the table below still gives the top's figures of run top-final-2 where it names that run.
 The picture shows the routed top of run top-final-2 (cells and M6 and M7 wires): four partitions in two rows, crossed by the pixel buses on M7, around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
 ## Targets and results
