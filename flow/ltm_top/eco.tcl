@@ -97,6 +97,41 @@ set before [snapshot $block]
 remove_fillers
 route_layers
 
+# Buffers that drive nothing
+# The scan stitch takes each scan input off the net it had at placement, and a buffer that the placement's repair
+# had put on such a net for that scan input alone is left driving nothing: place42464 in runs top-final-2 to
+# top-final-4, on u_blend.u_motion_curve.product_low_s2[5]'s old scan input, whose net has no wire and so no
+# parasitics, which the flat timing's annotation check fails on. A buffer or inverter whose output net has no
+# other pin is deleted with that net; its input net has lost a pin and is estimated again. The tree's dummy
+# loads have no output net at all and stay.
+set deleted 0
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend dead $inst $net
+      }
+    }
+  }
+  if {$dead eq {}} break
+  foreach {inst net} $dead {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        note_net [$iterm getNet]
+      }
+    }
+    puts "eco: [$inst getName] drives nothing on [$net getName]; deleted"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr deleted
+  }
+}
+puts "eco: $deleted buffers that drove nothing deleted"
+
 # Clock gates
 # Synthesis maps every gate to ICGx1, and the repair leaves clock nets alone. At global route the register
 # file's gate drove 28 fF to its subtree at 442 ps (run top-route-3), so each gate whose output is slow on
@@ -517,12 +552,18 @@ proc repair_design_free {args} {
   repair_design {*}$args
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-# The round's own view of setup was -56.5 ps in run clean-2 and the routed result -99.1 ps, so setup is
-# repaired with a margin of 15 ps.
-set setup_margin 15
+# The round's own view of setup was -56.5 ps in run clean-2 and the routed result -99.1 ps, so setup was
+# repaired with a margin of 15 ps. In run top-final-4 the round's own view ended at -4.5 ps and sign-off found
+# -17.9 ps (u_core_reset_sync.stage2 to u_regfile.step_x[0][1]) and -7.6 ps (gs_last to u_gs_rx.ready), 13 ps
+# and more under it, from the route made again, so the margin is 25 ps.
+set setup_margin 25
 # In run top-final-2 the round's own view left hold at +10.0 ps, its margin, and sign-off found 55 endpoints at FF
 # short by up to 3 ps besides the one behind a clock sink buffer, so the margin is 15 ps.
 set hold_margin 15
+# Shift mode has 6.4 ns of setup slack (run top-final-4), and there sign-off found hold 2.3 ps short at FF on
+# scan_in[8] to scan_in[11] into u_pipe2, which the round's own view had left at its 15 ps margin, so shift-mode
+# hold is repaired with a margin of 30 ps.
+set shift_hold_margin 30
 repair_design_free -slew_margin 20 -verbose
 report_slacks "after the slew repair"
 repair_timing -setup -setup_margin $setup_margin -verbose
@@ -534,8 +575,13 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 report_slacks "after the second setup repair"
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design_free -slew_margin 20
+# In run top-eco-14 this last slew repair took the round's own setup from +10.0 ps to -4.5 ps and nothing after
+# it repaired setup, so setup is repaired once more without taking buffers out, and hold after it.
+report_slacks "function mode after the last slew repair"
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 report_slacks "function mode after the last repair"
-repair_shift_hold $hold_margin
+repair_shift_hold $shift_hold_margin
 
 # New cells inside a fence join it, or the placer must take them out of it: one hold buffer found no
 # site within reach of the north row strip (DPL-0036, run top-eco-2).
