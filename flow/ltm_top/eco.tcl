@@ -554,8 +554,8 @@ proc repair_design_free {args} {
 }
 # The round's own view of setup was -56.5 ps in run clean-2 and the routed result -99.1 ps, so setup was
 # repaired with a margin of 15 ps. In run top-final-4 the round's own view ended at -4.5 ps and sign-off found
-# -17.9 ps (u_core_reset_sync.stage2 to u_regfile.step_x[0][1]) and -7.6 ps (gs_last to u_gs_rx.ready), 13 ps
-# and more under it, from the route made again, so the margin is 25 ps.
+# -17.9 ps (u_core_reset_sync.stage2 to u_regfile.step_x[0][1], at least 13.4 ps under that view) and -7.6 ps
+# (gs_last to u_gs_rx.ready), from the route made again, so the margin is 25 ps.
 set setup_margin 25
 # In run top-final-2 the round's own view left hold at +10.0 ps, its margin, and sign-off found 55 endpoints at FF
 # short by up to 3 ps besides the one behind a clock sink buffer, so the margin is 15 ps.
