@@ -552,18 +552,21 @@ proc repair_design_free {args} {
   repair_design {*}$args
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-# The round's own view of setup was -56.5 ps in run clean-2 and the routed result -99.1 ps, so setup was
+# The round's own view of setup was -56.5 ps in run clean-2 and the routed result -99.1 ps, so setup is
 # repaired with a margin of 15 ps. In run top-final-4 the round's own view ended at -4.5 ps and sign-off found
 # -17.9 ps (u_core_reset_sync.stage2 to u_regfile.step_x[0][1], at least 13.4 ps under that view) and -7.6 ps
-# (gs_last to u_gs_rx.ready), from the route made again, so the margin is 25 ps.
-set setup_margin 25
+# (gs_last to u_gs_rx.ready). A margin of 25 ps was tried (in the first start of run clean-3): the repair took
+# another course after its 10th move, took no buffer out, and stopped at -40.3 ps on u_pipe3/cfg_enable,
+# where with 15 ps it had reached +10.0 ps; so the margin stays 15 ps.
+set setup_margin 15
 # In run top-final-2 the round's own view left hold at +10.0 ps, its margin, and sign-off found 55 endpoints at FF
 # short by up to 3 ps besides the one behind a clock sink buffer, so the margin is 15 ps.
 set hold_margin 15
 # Shift mode has 6.4 ns of setup slack (run top-final-4), and there sign-off found hold 2.3 ps short at FF on
-# scan_in[8] to scan_in[11] into u_pipe2, which the round's own view had left at its 15 ps margin, so shift-mode
-# hold is repaired with a margin of 30 ps.
-set shift_hold_margin 30
+# scan_in[8] to scan_in[11] into u_pipe2, which the round's own view had left at its 15 ps margin: 17.3 ps
+# between the two. Shift-mode hold is repaired with a margin of 25 ps. With 30 ps (first start of run clean-3)
+# the repair put 1,198 hold buffers on the scan paths, against 43 with 15 ps.
+set shift_hold_margin 25
 repair_design_free -slew_margin 20 -verbose
 report_slacks "after the slew repair"
 repair_timing -setup -setup_margin $setup_margin -verbose
