@@ -51,17 +51,17 @@ First review
      - With all grid pin groups at the west end and the engine at the east, the spine wires over the staging memories needed about 100% of the west-east tracks.
      - serious
      - The west column is mirrored so the four grid pin groups meet the engine at the centre line. The staging memories are arranged so that no memory's nets cross another memory, and the floorplan keeps a table of wires against tracks along the spine.
-     - Global route estimates of the top: 707 in the spine after stitching (run top-stitch-1), caused by the memories' full power via stacks from M5 to M8, which closed M6 under each M8 strap; 55 with two-row stacks (run top-pdn-1). The top's global route after the clock tree (run top-route-1, ``flow/ltm_top/grt.tcl``) left 120 (M6 93, M7 26, M4 1) in 12 gcells. Rebuilt on the corrected abstract (run top-route-2): 147 (M6 99, M7 48) in 12 gcells, none of them in the spine; all lie inside the partitions' outlines where their M7 straps end, one step of ten pixel crossing nets. Not zero. The detailed route of run top-route-2 ended with 0 violations. In ``make signoff`` from a clean clone (run clean-2, the third pass's flow): 173 at the stage's global route (M6 153, M7 10, M4 9, M2 1), part of it in the spine over the staging memories, and 117 in the ECO round's route from scratch (M6 109, M7 6, M2 1, M4 1); the stage's detailed route ended with two shorts on M6 against a partition's blockage, the ECO round's with 0 violations. The ECO round of commit c62ce5b on the same stage route (run top-eco-12) left 191 in its route from scratch (M6 152, M7 36, M4 3), and its detailed route ended with 0 violations. Not zero.
+     - Global route estimates of the top: 707 in the spine after stitching (run top-stitch-1), caused by the memories' full power via stacks from M5 to M8, which closed M6 under each M8 strap; 55 with two-row stacks (run top-pdn-1). The top's global route after the clock tree (run top-route-1, ``flow/ltm_top/grt.tcl``) left 120 (M6 93, M7 26, M4 1) in 12 gcells. Rebuilt on the corrected abstract (run top-route-2): 147 (M6 99, M7 48) in 12 gcells, none of them in the spine; all lie inside the partitions' outlines where their M7 straps end, one step of ten pixel crossing nets. Not zero. The detailed route of run top-route-2 ended with 0 violations. In ``make signoff`` from a clean clone (run clean-2, the third pass's flow): 173 at the stage's global route (M6 153, M7 10, M4 9, M2 1), part of it in the spine over the staging memories, and 117 in the ECO round's route from scratch (M6 109, M7 6, M2 1, M4 1); the stage's detailed route ended with two shorts on M6 against a partition's blockage, the ECO round's with 0 violations. The ECO round of commit c62ce5b on the same stage route (run top-eco-12) left 191 in its route from scratch (M6 152, M7 36, M4 3), and its detailed route ended with 0 violations. Not zero. In ``make signoff`` run clean-3 (commit 29a20c3) the stage's global route gave the same 173, and the ECO round's route from scratch 158 (M6 139, M7 19), its detailed route 0 violations. Not zero.
    * - DR8
      - The IR-drop split gave 1.0% to the partition and 2.0% to the top, while the kit's figures give about 0.2% in a partition and 2.7% at the top fed at one point per bump.
      - serious
      - The split is 0.5% in the partition and 2.5% at the top. The top is fed at source points on the M9 straps under a 16 um pad at each bump, 50 um apart per rail.
-     - ``ir`` in the partition's whole sign-off: 0.61% on VDD and 0.58% on VSS against 0.5% with M5 straps at 5.4 um (run pipe-final-1); passed with M5 straps at 4.32 um (run pipe-final-2, 0.44% on VDD and 0.31% on VSS). The top's ``ir`` in its whole sign-off (run top-final-1): 3.51% on VDD and 3.54% on VSS against 2.5%, worst inside ``u_pipe1`` and ``u_pipe0``, where the tool draws each partition's current from the middle of its pins; with the current spread over the pins, ``make ir-partitions`` gives 2.40% at the top's cells and 0.93% at the partitions' pins on the same layout. Open as a fault of the tool. Tried again in run clean-2, on the top after its ECO round: 3.52% on VDD and 3.53% on VSS, the same class; ``make ir-partitions`` on that layout gives 2.63% at the top's own cells against 2.5% (a BUFx24 root buffer of a blend FIFO entry's gated clock) and 0.93% at the partitions' pins, so the top misses its share on its own cells as well. In run top-final-2 (the ECO round of commit c62ce5b) the tool gives the same 3.52% and 3.53%, and ``make ir-partitions`` 2.58% at the top's own cells (the same kind of buffer) and 0.93% at the partitions' pins.
+     - ``ir`` in the partition's whole sign-off: 0.61% on VDD and 0.58% on VSS against 0.5% with M5 straps at 5.4 um (run pipe-final-1); passed with M5 straps at 4.32 um (run pipe-final-2, 0.44% on VDD and 0.31% on VSS). The top's ``ir`` in its whole sign-off (run top-final-1): 3.51% on VDD and 3.54% on VSS against 2.5%, worst inside ``u_pipe1`` and ``u_pipe0``, where the tool draws each partition's current from the middle of its pins; with the current spread over the pins, ``make ir-partitions`` gives 2.40% at the top's cells and 0.93% at the partitions' pins on the same layout. Open as a fault of the tool. Tried again in run clean-2, on the top after its ECO round: 3.52% on VDD and 3.53% on VSS, the same class; ``make ir-partitions`` on that layout gives 2.63% at the top's own cells against 2.5% (a BUFx24 root buffer of a blend FIFO entry's gated clock) and 0.93% at the partitions' pins, so the top misses its share on its own cells as well. In run top-final-2 (the ECO round of commit c62ce5b) the tool gives the same 3.52% and 3.53%, and ``make ir-partitions`` 2.58% at the top's own cells (the same kind of buffer) and 0.93% at the partitions' pins. In run clean-3 (commit 29a20c3) the tool gives the same 3.52% and 3.53%, and ``make ir-partitions`` 2.60% on VDD at the top's own cells (the same kind of buffer) and 0.93% at the partitions' pins.
    * - DR9
      - A pixel input net crossing an upper partition on M7 is about 124 um long with no cell on it, and its far-end transition is about 85 ps against the 80 ps limit.
      - serious
      - Row strips about 6 um high along the north and south die edges hold the port buffers, and repeaters stand in the spine.
-     - ``electrical`` check at the top (run top-final-1, the routed top without its ECO round): 4,774 pins over the 80 ps limit at SS; the crossings into ``u_pipe2`` read up to 442 ps at TT (``pix_in_rgb[47]``), so the crossings are not yet within the limit. On the top's global routes (run top-route-1) one crossing, the spine repeater of ``pix_out_rgb[87]`` to its south port buffer, read 432.7 ps. In run clean-2 (the top after its ECO round): 2,228 pins over at SS, 1,207 at TT and 643 at FF, worst ``output1070/A`` at 365.2 ps (SS), the input of a port buffer; not yet within the limit. In run top-final-2 (the ECO round of commit c62ce5b): 1,254 pins over at SS, 620 at TT and 471 at FF, worst ``output1071/A`` at 429.6 ps (SS), a port buffer at the end of a pixel crossing over a partition; not yet within the limit.
+     - ``electrical`` check at the top (run top-final-1, the routed top without its ECO round): 4,774 pins over the 80 ps limit at SS; the crossings into ``u_pipe2`` read up to 442 ps at TT (``pix_in_rgb[47]``), so the crossings are not yet within the limit. On the top's global routes (run top-route-1) one crossing, the spine repeater of ``pix_out_rgb[87]`` to its south port buffer, read 432.7 ps. In run clean-2 (the top after its ECO round): 2,228 pins over at SS, 1,207 at TT and 643 at FF, worst ``output1070/A`` at 365.2 ps (SS), the input of a port buffer; not yet within the limit. In run top-final-2 (the ECO round of commit c62ce5b): 1,254 pins over at SS, 620 at TT and 471 at FF, worst ``output1071/A`` at 429.6 ps (SS), a port buffer at the end of a pixel crossing over a partition; not yet within the limit. In run clean-3 (commit 29a20c3): 1,311 pins over at SS, 614 at TT and 458 at FF, worst ``output1070/A`` at 424.8 ps (SS); not yet within the limit.
    * - DR10
      - The memory derate left out aging (1.10 late at SS instead of 1.15).
      - minor

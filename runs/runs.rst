@@ -531,11 +531,21 @@ A dash is a figure that the stage does not give.
      - ltm_top/09_clock_balance.rst
    * - top-final-4
      - ltm_top
-     - final database, GDS and summaries on top-eco-14; not signed off
-     - -17.9 (summary)
-     - -25.5 (summary)
-     - +4.6 at FF (summary)
+     - final database, GDS, summaries and the top's project checks on top-eco-14; ``signoff run --record`` stopped in its ``drc`` item to free memory for run clean-3's two routes (3 GB left) (every other item ended; the record not kept), then ``drc`` on its own: the stopped run ended SIGNOFF FAIL (slack: the stale output-setup row; drc: stopped; open: routing, ir, lvs, clocks, electrical), and ``drc`` on its own failed only on the stale M8.S.5 row
+     - -17.9 (2 endpoints; flat -53.1)
+     - -25.5
+     - function mode met (+4.6 at FF); shift mode -2.3 at FF (4 endpoints)
      - 167 (ECO)
-     - -
-     - -
+     - pass (327 of 1,634 windows; the M8.S.5 row stale)
+     - 8,389.8
      - ltm_top/09_clock_balance.rst
+   * - clean-3
+     - both
+     - ``make signoff`` from a clean clone with an empty build folder, 8 threads a stage, started at commit 22d2bc3, the top's ECO round, final database, both sign-off runs and the project's checks at commit 29a20c3 (a first start of the round at b623fdc, with a 25 ps setup margin, stopped at -40.3 ps in its own view): the partition to GDS in 2 h 22 min, identical to run pipe-final-5's, and SIGNOFF PASS with every figure equal; the top's routed stage identical to run clean-2's; the ECO round 1 h 8 min, detailed route to 0 violations; the top SIGNOFF FAIL on drc from the stale M8.S.5 row alone (no marker on 327 of 1,634 windows; open: routing, ir, lvs, slack, clocks, electrical)
+     - ltm_pipe +4.3; ltm_top -16.5 (13 endpoints; -14.4 at ``gs_ready``)
+     - ltm_top -70.4 (summary)
+     - ltm_pipe +9.1; ltm_top -4.9 at FF in both modes (42 endpoints)
+     - ltm_top 173 at the stage's route, 158 in the ECO round's
+     - ltm_pipe pass; ltm_top pass (the M8.S.5 row stale)
+     - 5,964 / 8,695
+     - make_signoff_3.rst

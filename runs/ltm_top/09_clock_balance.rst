@@ -78,19 +78,45 @@ top-eco-14 (commit 417f3a8)
    none; setup -4.5 ps and hold +15.0 ps after the repair; global route overflow 167 (M6 124, M7 41),
    detailed route to 0 violations, 61 minutes.
 
-top-final-4 (final database, GDS and the flow's summaries on top-eco-14)
-   The flow's own summary gives setup -17.9 ps at SS and hold +4.6 ps at FF (the flow's derates, 10% on
-   fast-corner hold; not sign-off figures: on top-eco-13 the same summary gave hold +11.3 ps where sign-off
-   found -41.9 ps). ``signoff run`` and the project's checks were not run on it, so its sign-off figures are
-   unknown; the figures in the README, ``signoff/pending`` and ``runs/signoff.csv`` are run top-final-3's
-   (``--record``), with top-final-2's kept in the pending rows after "before".
+top-final-4 (final database, GDS, summaries, ``signoff run`` and the project's checks on top-eco-14)
+   The flow's own summary gave setup -17.9 ps at SS and hold +4.6 ps at FF. ``signoff run
+   signoff/ltm_top.toml --record -j 8`` was stopped during its ``drc`` item, to free memory (3 GB were left)
+   for the two routes of ``make signoff`` (run clean-3); every other item had ended, and its ``--record``
+   was not kept. ``drc`` was then run on its own (``--only drc -j 4``) on the same GDS:
+   no marker on its 327 of 1,634 windows, so the pending row for M8.S.5, with nothing left to match, made
+   the item fail. Against run top-final-3:
+
+   - ``slack``: setup -17.9 ps at SS on 2 of 16,702 endpoints (25.5 ps in all): ``u_core_reset_sync.stage2``
+     to ``u_regfile.step_x[0][1]`` (launch clock 632 ps on the west branch, capture 481 ps behind the register
+     file's clock gate) and ``gs_last`` to ``u_gs_rx.ready`` (-7.6 ps); TT +163.5 ps, FF +229.6 ps. The output
+     ``gs_ready`` and the pixel inputs pass. Function-mode hold passes at every corner (+33.9 ps at SS,
+     +18.1 ps at TT, +4.6 ps at FF); shift-mode hold misses at FF only, by 2.3 ps on 4 endpoints
+     (``scan_in[8]`` to ``scan_in[11]`` into ``u_pipe2``), which the round's own view had left at its 15 ps
+     margin.
+   - ``clocks``: port skew 48.8 ps at SS (2 of 133, ``u_gs_rx.last`` at 586.7 ps against a mean of
+     537.9 ps), 49.2 ps at TT (2), 50.3 ps at FF (5), against 47.15 ps; clock transition 73.3 ps at TT at
+     ``u_regfile.write_data[0]/CLK`` (1 of 7,592 pins).
+   - ``electrical``: 1,268 pins over the slew limit at SS, 608 at TT, 468 at FF; worst ``output1070/A``,
+     457.8 ps at SS.
+   - ``routing``: 60 nets with wire on M8. ``lvs``: the n-well item only (3,208, as before). ``ir``: 3.5203%
+     and 3.5349% (the tool's lumped figure).
+   - Grouped by the register tree's third level with sign-off's arrivals (scratch script, not committed),
+     the west subtrees come at 545 to 581 ps at SS and 359 to 391 ps at FF, the east ones at 521 to 542 ps
+     and 329 to 343 ps (mean of all 6,409 ``core_clk`` registers 537.9 ps and 343.4 ps): the west branch is
+     still 20 to 40 ps late, but the round's hold repair saw it late too.
+   - The project's checks: ``make ir-partitions`` 2.591% on VDD at the top's cells
+     (``clkbuf_0_u_blend.u_new_fifo.g_entry[2].entry_clk``) and 2.334% on VSS, FAIL; the partitions' pins
+     0.93% and 0.80%; ``make flat-timing`` setup -53.1 ps at SS (170 of 58,058 paths, inside ``u_pipe3``),
+     hold +4.6 ps at FF (none violating), and one top pin without parasitics: ``place42464/Y``, a buffer that
+     the placement's repair put on the old scan input of ``u_blend.u_motion_curve.product_low_s2[5]``, left
+     driving nothing since the scan stitch (read in the databases of each stage from ``3_stitch`` on);
+     trunk share 95.4% (``core_clk``) and 97.4% (``fabric_clk``); SLVT 6.7%; scan flush of 22 chains passes;
+     no n-well without a tap (0 of 4,513). Cell area 8,389.8 um2, power 292.8 mW.
 
 What was left open
 ------------------
 
-- Sign-off of top-eco-14 (``make -j 3 ltm_top`` has made its final database; ``signoff run
-  signoff/ltm_top.toml --record`` and the project's checks come next).
-- The placement estimate of the register tree's clock nets near the memories is 50 to 70 ps optimistic
-  against their routed wires, which is the cause under the port-skew and east-to-west hold misses; the tree
-  itself (``flow/ltm_top/cts.tcl``) was not changed.
-- The pixel crossings' sideways jogs at the partitions' edges (slew and the pixel inputs' setup).
+- The register tree's west branch is still 20 to 40 ps late on the routed wires; the placement estimate of its
+  clock nets near the memories is optimistic, and the tree itself (``flow/ltm_top/cts.tcl``) was not changed.
+- The pixel crossings' sideways jogs at the partitions' edges (slew).
+- The scan stitch leaves a buffer driving nothing (``flow/ltm_top/stitch.tcl`` was not changed).
