@@ -23,7 +23,10 @@ set row_height 0.27
 set site_width 0.054
 set channel 12.0
 set strip [expr {22 * $row_height}]
-set spine 100.0
+# The spine holds the staging memories with one channel above and one below, where M2 and M4 run west-east
+# beside them. Over the memories only M5 to M7 are open.
+set memory_height [microns [[$db findMaster fakeram_256x128] getHeight]]
+set spine [expr {$memory_height + 2 * $channel}]
 set die_width [expr {ceil((2 * $pipe_width + $channel) / $site_width) * $site_width}]
 set die_height [expr {ceil((2 * ($strip + $pipe_height) + $spine) / $row_height) * $row_height}]
 set spine_bottom [expr {$strip + $pipe_height}]
@@ -67,7 +70,6 @@ if {[llength $staging] != 3} {
 }
 set memory_master [$db findMaster fakeram_256x128]
 set memory_width [microns [$memory_master getWidth]]
-set memory_height [microns [$memory_master getHeight]]
 set memory_y [expr {($spine_bottom + $spine_top - $memory_height) / 2}]
 set memory_east [expr {floor($die_width / 3) - 10.0}]
 set memory_channel 12.0
