@@ -144,7 +144,7 @@ Power uses M1 and M2 rails with M5 and M6 straps, and the supply pins of the blo
 Top floorplan
 -------------
 
-The die is 428.490 x 373.410 um, set by the partition's 208.224 x 130.680 um abstract: two partitions and a 12 um channel across, and two partitions, a 100.17 um spine and two 5.94 um edge strips up.
+The die is 428.490 x 381.240 um, set by the partition's 208.224 x 130.680 um abstract and the staging memories: two partitions and a 12 um channel across, and two partitions, a 108 um spine and two 5.94 um edge strips up.
 The first estimate, from the 192 x 120 um partition core, was about 404 x 360 um.
 The partitions are placed in two rows with their pin edges facing a west-east spine, and the upper row is mirrored.
 
@@ -173,18 +173,39 @@ The partitions are placed in two rows with their pin edges facing a west-east sp
      - south
 
 The west column is mirrored about Y, so the grid pin groups of all four partitions meet at the centre line of the die, where the blend engine and the grid port registers sit.
-From south to north the die holds a 6 um row strip, the lower row (120 um), the spine (about 100 um), the upper row (120 um) and a 6 um row strip, 352 um in all.
-From west to east it holds two partitions with a 12 um channel between them, 396 um in all.
-The rest of the die is a 4 um margin on each side.
+From south to north the die holds a 5.94 um row strip, the lower row, the spine, the upper row and a 5.94 um row strip.
+From west to east it holds two partitions with a 12 um channel between them.
 
 The spine holds the top logic.
 The register file, the AHB-Lite slave and the west pins (``gs_``, ``ahb_``, ``xb_in_``) are at the west end, and the three staging memories stand west of the engine.
 They are arranged so that no memory's nets cross another memory.
 The crossing-bus stages sit at about one third and two thirds of the die width.
 
-Above the staging memories only M5 to M7 are free.
-West-east capacity in the spine is about 1,560 M6 tracks over the full 100 um (64 nm pitch) and about 330 M4 tracks in the 16 um beside the memories (48 nm pitch), so about 1,900 tracks.
-The floorplan script keeps the table of wires against these tracks at each point of the spine.
+Over the staging memories only M5 to M7 are open, so west-east wires cross them on M6 alone, and M2 and M4 run only beside them.
+The spine is therefore as high as the memories (84 um) plus one 12 um channel above and one below, 108 um.
+The first plan's spine of about 100 um left 8 um beside the memories, and its global route put 20 of its 32 overflowing gcells over them (runs/ltm_top/11_spine_height.rst).
+The table counts the wires that pass the memories' x range against the tracks there, before power straps; the wire counts are estimates from the port widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - West-east wires at the memories
+     - Count
+   * - Crossing bus, first segment (512 data, 32 sideband, valid, credit)
+     - 546
+   * - Grid stream (128 data, valid, ready)
+     - 130
+   * - AHB-Lite
+     - about 115
+   * - Nets of ``ram0`` and ``ram1`` to the engine
+     - 532 to 788
+   * - Clock trunks
+     - about 10
+   * - Total
+     - 1,333 to 1,589
+
+The 108 um spine gives 1,688 M6 tracks (64 nm pitch) and 500 M4 tracks in the two channels (48 nm pitch), 2,188 in all, so the wires take 61 to 73% of them (70 to 84% of 1,902 tracks with the 100 um spine).
+East of the memories M4 and M6 are open over the whole spine height.
 
 Every pixel bus crosses one partition on M7, where no cell can stand.
 The row strips along the north and south die edges hold the port buffers, and the spine holds the repeaters at the other end, so each crossing is one buffered wire of about 125 um.

@@ -649,3 +649,43 @@ A dash is a figure that the stage does not give.
      - ltm_pipe pass; ltm_top pass (327 of 1,634 windows)
      - 5,964 / 8,695
      - make_signoff_3.rst
+   * - top-slew-1
+     - ltm_top
+     - analysis of run top-final-6's slew misses at SS in a scratch session (scripts not committed): 1,311 pins on 770 nets, 215 of them pixel crossings and all but one of the others with located ends among the staging memories, routed at a median of 2.37 times their pins' half-perimeter
+     - +3.3
+     - 0
+     - -
+     - -
+     - -
+     - 8,695.1
+     - ltm_top/11_spine_height.rst
+   * - top-slew-probe-1
+     - ltm_top
+     - probe on the same session: the 662 drivers of those nets that have an SL cell of the same size taken to SL, no outline changed: 1,179 pins over (from 1,311)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ltm_top/11_spine_height.rst
+   * - top-spine-1
+     - ltm_top
+     - global route with a 124.2 um spine (scratch clone, 6 threads; dropped for its 20.1 um channels)
+     - -459.5
+     - -89,528
+     - -59.9
+     - 31 (M6 22, M7 9), none over the memories
+     - -
+     - -
+     - ltm_top/11_spine_height.rst
+   * - top-spine-2
+     - ltm_top
+     - global route with the 108 um spine (commit e8e2c24), at 6 threads in a scratch clone and by make at 8 threads in the main build, identical databases
+     - -187.0
+     - -6,032.7
+     - -60.4
+     - 23 (M6 19, M7 4), none over the memories
+     - -
+     - -
+     - ltm_top/11_spine_height.rst
