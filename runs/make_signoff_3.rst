@@ -134,3 +134,14 @@ is not a build from an empty folder.
 
 ``make signoff`` ended with exit status 2, from the three failing project checks; both sign-off verdicts are
 PASS and OPEN.
+
+Run clean-4: ``make signoff`` from an empty folder, stopped
+----------------------------------------------------------
+
+``make signoff`` was started again in a fresh clone at commit dab239e with an empty build folder. The partition
+reached its ECO round an hour in, at 21 GB, while the top's detailed route ran beside it, and scratch global
+routes of the spine study (about 5 GB each) ran as well. The kernel stopped the top's detailed route for want of memory, as the
+Makefile intends (the top's sessions go first), and ``make signoff`` was then stopped by hand so the machine
+could route the changed spine (11_spine_height.rst). It gave no figure. A build from an empty folder with
+the threshold-swap round is still to be run, with nothing else on the machine during the two detailed
+routes, or with ``SIGNOFF_ROUTE_AFTER``.

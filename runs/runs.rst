@@ -689,3 +689,33 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/11_spine_height.rst
+   * - top-spine-4
+     - ltm_top
+     - replay of top-spine-2's global route with M7 at its whole capacity (commit 04be8f0), scratch script, 3 threads: no crossing more than 100 um over its pins' half-perimeter (47 with M7 derated)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ltm_top/11_spine_height.rst
+   * - top-spine-5
+     - ltm_top
+     - stage global and detailed route with M7 at its whole capacity (scratch clone of commit 04be8f0, 6 threads); 205 crossing nets over the slew limit before repair (237 in top-spine-3), a straight 142 um crossing at 104.3 ps
+     - -155.7 (global route)
+     - -6,413.8
+     - -83.8 (global route)
+     - 0
+     - 29 (M5, upper pin edge)
+     - -
+     - ltm_top/11_spine_height.rst
+   * - clean-4
+     - both
+     - ``make signoff`` from an empty folder at commit dab239e: the top's detailed route stopped by the kernel for want of memory beside the partition's ECO round and scratch work, then the run stopped by hand
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - make_signoff_3.rst

@@ -114,8 +114,88 @@ in top-spine-1 the enable of the curve clock gate from the register file (-459.5
 file clock arrived at 728 ps against 418 ps at the gate. With only one overflowing gcell left, at a partition's
 edge, the 108 um spine went on to detailed routing.
 
+M7's capacity and the pixel crossings
+-------------------------------------
+
+In the final layout of run top-final-6, at most about 17 M7 wires cross any 8 um of an upper partition's
+width, and the 128 crossings over ``u_pipe2`` spread from x = 0 to 120 um while their ends lie within 17 to 62 um.
+``net228`` (``input229`` to ``u_pipe2/pix_in_rgb[15]``) has both ends at x = 46.0 um, and its global route
+runs M7 at x = 109 to 117 um. The global router derates every layer from M2 to M7 by 0.25
+(``route_layers`` in ``flow/ltm_top/corners.tcl``), and its resource table gives M7 2,608,372 resources before
+that derate and 1,839,142 after it. Over the partitions M7 is the only open layer, so the derate falls on the
+crossings alone.
+
+top-spine-4 (replay of the stage's global route on top-spine-2's clock tree, 3 threads, scratch script)
+   The same global route with M7 left at its whole capacity and M2 to M6 derated as before, against the same
+   replay without the change. The scratch script sums each crossing net's global-route length
+   (``report_wire_length -global_route``) and sets it against the half-perimeter of its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route on top-spine-2's tree
+     - M7 derated by 0.25
+     - M7 at its whole capacity
+   * - Overflow
+     - 23 (M6 19, M7 4)
+     - 0
+   * - Wirelength (um)
+     - 926,924
+     - 912,943
+   * - Pixel crossing nets longer than their half-perimeter by more than 50 um / 100 um (of 416)
+     - 106 / 47
+     - 42 / 0
+   * - Their total length over the half-perimeters (um)
+     - 15,912
+     - 7,848
+
+The change (commit 04be8f0 in ``route_layers``, used by the stage's global route, its detailed route and
+the ECO round's route) came after run top-spine-3 below, which ran on the derated M7 of commit e8e2c24.
+
+The routed stage and the ECO round on the 108 um spine
+------------------------------------------------------
+
+top-spine-3 (commit e8e2c24, ``make`` at 8 threads in the main build folder)
+   The stage's detailed route ended after 64 iterations with 29 violations (13 shorts, 7 spacing, 9 end-of-line
+   keep-outs), every one on M5 at y = 244.50 to 244.52 um, the upper row's pin edge, between a partition pin's
+   access and VSS. One VSS strap of the top's M8 pairs (20 pairs at a pitch of 18.762 um) lay across that edge
+   at y = 243.676 to 245.276 um, so the M5 straps of the spine ran up to 244.524 um to reach it, under partition
+   pins on M5 at 244.62 um (``cfg_step_y[13]`` of ``u_pipe2`` over the strap at x = 55.44 um). On the 100 um
+   spine no strap crossed a pin edge. The ECO round then read the route's extraction:
+
+   - the register tree's branches stood -18.1 ps and +7.9 ps from the mean of the top's ``core_clk`` registers
+     (the west branch was 47.1 ps after it on run clean-3's stage route, with the branch among the memories);
+   - 2,990 slew buffers in 2,608 nets (2,841 violations found), setup -117.8 ps after them and -11.4 ps after
+     the setup repair, hold +15.0 ps after the hold repair, and -22.2 ps setup at the round's end in its own view
+     (-5.1 ps in run clean-3);
+   - 20,426 cells new, moved or resized, and the global route from scratch left overflow 37 (M6 19, M7 17, M3 1),
+     against 158 in run clean-3.
+
+top-spine-5 (scratch clone of commit 04be8f0, 6 threads)
+   The stage's global and detailed route with M7 at its whole capacity, on the same clock tree. The global route
+   left no overflow (setup -155.7 ps on its parasitics, against -187.0 ps), and the detailed route ended with the
+   same 29 violations at the same pin edge, 806,199 um of wire against 819,092 um. On the routed stage, read in
+   a scratch session at SS before any repair, 205 pixel crossing nets are over the slew limit against 237 in
+   top-spine-3, the worst at 220.3 ps against 344.0 ps, and none over 300 ps against five.
+
+The M8 pitch (``flow/ltm_top/pdn.tcl``, commit df90246) is now 21 pairs, which leaves every strap at least
+5.3 um from both pin edges (checked on the power grid of the changed stage in a scratch folder). Like the M7
+change it has not been routed yet.
+
+A straight crossing still misses the limit
+------------------------------------------
+
+``net278`` in top-spine-5 runs from ``input279`` in the north strip to ``u_pipe3/pix_in_rgb[0]`` with 134.5 um of
+its 142.4 um on M7 and no jog, and reads 104.3 ps at SS. Its extraction gives 1,912 Ohm and 25.3 fF (13.4
+Ohm/um and 0.178 fF/um). Taking its driver from ``BUFx12f_ASAP7_75t_L`` to SL, to ``BUFx16f`` and to
+``BUFx24`` in SL, in the same scratch session, brings the far end only to 101.8, 101.1 and 97.3 ps. The wire sets the
+transition, so the plan's crossing, one buffered wire of about 125 um (DR9), cannot meet 80 ps at SS even when
+routed straight. What remains are a lower-resistance rule on M7 for the crossing nets or repeaters inside the
+partitions, and neither has been tried.
+
 What was not checked
 --------------------
 
-- The pixel crossings' jogs: the cause in the global router's costs at the crossings' ends was not found.
-- No sign-off has run on the 108 um spine yet.
+- No sign-off has run on the 108 um spine, and its final database was not built in this pass.
+- Nothing has been built with M7 at its whole capacity and 21 M8 pairs together.
+- Why 42 crossings still run more than 50 um over their half-perimeter with M7 open.

@@ -12,6 +12,8 @@ The top `ltm_top` is routed to GDS through its ECO round and a last round of thr
 Run clean-3, the last `make signoff` from a clean clone (commit 29a20c3, runs/make_signoff_3.rst), is the same layout before the threshold swaps: setup -16.5 ps at SS on 13 endpoints, -14.4 ps at `gs_ready`, hold -4.9 ps at FF on 42; signed off again with the updated pending list it gave SIGNOFF OPEN. The ECO round's own view ends within 5 ps of setup and at its hold margin, and the route it makes again takes 11 to 20 ps from either; the threshold swaps read that route's own extraction, which gives sign-off's figures, and close the gap without touching a wire.
 The picture shows the routed top of run top-final-6 (cells and M6 and M7 wires): four partitions in two rows, crossed by the pixel buses on M7, around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
+The figures above are those of the 100 um spine. Since then the top's floorplan has changed, and the changed top has not been signed off (runs/ltm_top/11_spine_height.rst). All but one of the non-crossing nets that miss the slew limit with a located driver stood among the staging memories, where only M6 ran west-east, so the spine is now the memories' 84 um plus a 12 um channel above and below, 108 um (commit e8e2c24): the stage's global route leaves 23 overflow instead of 173, none over the memories, and the register tree's branch among the memories is no longer late (run top-spine-3, routed through the ECO round's global route). The global route now keeps M7 at its whole capacity (commit 04be8f0), which leaves no overflow and shortens the pixel crossings' jogs (runs top-spine-4 and top-spine-5), and the M8 straps are 21 pairs (commit df90246), so that none lies across a partition's pin edge, where one left 29 violations in both detailed routes. These two changes have not been built through the ECO round together. A straight pixel crossing still reads about 100 ps at SS from its wire alone, so the crossings need a lower-resistance rule on M7 or repeaters inside the partitions.
+
 ## Targets and results
 
 Figures name the run that made them; the commit is the one that added the run record.
@@ -52,7 +54,8 @@ Open (each miss is in `signoff/pending`, the project's own under `project:` keys
 
 - the top's sign-off (run top-final-6; runs/ltm_top/10_threshold_swap.rst): setup and hold are met at every corner in both modes, but 1,311 pins are over the slew limit at SS; a clock transition of 128.7 ps at TT at `u_regfile.write_data[0]`; port registers up to 60.0 ps from the mean (the register tree's west branch, whose buffers stand among the staging memories, is still 20 to 40 ps late on routed wires, run top-final-4); 63 nets with short jogs on M8 (the detailed router takes its layers from `set_routing_layers` alone and refuses its own top layer as deprecated; with an obstruction on M8 it did not converge, run top-ecodr-1); a static drop of 2.60% at the top's own cells (`make ir-partitions`) against 2.5%; and -53.2 ps of flat setup inside a partition under the top's clock arrivals (`make flat-timing`). The setup and hold margins left by the threshold swaps are small (+3.3 ps and +2.0 ps), and any change to the route needs the round again, which the flow does on every build. The new round has run inside `make signoff` in run clean-3's clone and build folder (run clean-3b), which reran only the stages whose inputs changed, and not yet from an empty build folder;
 - the partition's trunk share of 85.7% (runs/ltm_pipe/05_rebuild_ir_and_slew.rst);
-- the top's global route leaves overflow: 173 in the stage's route (part of it in the spine over the staging memories, DR7) and 158 in the ECO round's route from scratch (run clean-3; 167 in run top-eco-14); the stage's detailed route ended with two shorts on M6 against a partition's blockage, the ECO round's with none;
+- the top's global route leaves overflow: 173 in the stage's route (part of it in the spine over the staging memories, DR7) and 158 in the ECO round's route from scratch (run clean-3); with the 108 um spine 23 and 37 (runs top-spine-2 and top-spine-3), and none in the stage's global route with M7 at its whole capacity (run top-spine-4), not yet built through the ECO round;
+- the pixel crossings: a crossing routed straight over a partition reads about 100 ps at SS from its wire alone (run top-spine-5), so the single buffered wire per crossing of the plan cannot meet 80 ps (DR9);
 - the size estimates.
 
 One of the top's `signoff` items is open as a fault of the tool, with a check of the project's own standing in (the row starting 'tool:' in `signoff/pending`), and a second item's figure is wrong in kind as well as missed. Both were tried again with signoff 1.6d (runs top-recheck-1, clean-2, top-final-2 to top-final-4 and clean-3) and gave the same results:
