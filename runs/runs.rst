@@ -651,7 +651,7 @@ A dash is a figure that the stage does not give.
      - make_signoff_3.rst
    * - top-slew-1
      - ltm_top
-     - analysis of run top-final-6's slew misses at SS in a scratch session (scripts not committed): 1,311 pins on 770 nets, 215 of them pixel crossings and all but one of the others with located ends among the staging memories, routed at a median of 2.37 times their pins' half-perimeter
+     - analysis of run top-final-6's slew misses at SS in a scratch session (scripts not committed): 1,311 pins on 1,047 nets, 236 of them pixel crossings and 714 driven from among the staging memories (x = 60 to 140 um); of the worst 770, all but one of the located non-crossing nets among the memories, routed at a median of 2.37 times their pins' half-perimeter
      - +3.3
      - 0
      - -
@@ -719,3 +719,13 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - make_signoff_3.rst
+   * - top-spine-3
+     - ltm_top
+     - ``make`` at 8 threads on the 108 um spine (commit e8e2c24): stage route, ECO round, threshold swaps, final database and the flow's summaries, no sign-off; slew pins 1,728 at SS, clock transition 37.2 ps, port registers up to 72.5 ps from the mean
+     - -103.4 (FF +115.8)
+     - -405.8
+     - +5.6 at FF (SS +34.1)
+     - 37 (ECO)
+     - 29 (M5, upper pin edge)
+     - 9,017.8
+     - ltm_top/11_spine_height.rst

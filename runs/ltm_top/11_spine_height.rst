@@ -10,8 +10,11 @@ Where the slew misses stand
 
 top-slew-1 (scratch scripts, not committed)
    Run top-final-6's final database was read with the flow's SS extraction and constraints in one session at
-   SS, and ``report_check_types -max_slew -violators`` gave the same 1,311 pins as sign-off, on 770 nets. Each
-   net's routed length was summed from the final DEF and set against the half-perimeter of its pins.
+   SS, and ``report_check_types -max_slew -violators`` gave the same 1,311 pins as sign-off, on 1,047 nets.
+   A first pass of the script stopped on an error after the worst 770 nets and went unnoticed; the table and
+   the lengths below come from those 770, and the counts in the last line from all 1,047 (run again later in
+   the session). Each net's routed length was summed from the final DEF and set against the half-perimeter of
+   its pins.
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +22,19 @@ top-slew-1 (scratch scripts, not committed)
    * - Nets
      - Count
      - Where
-   * - Pixel crossings, port buffer to spine repeater or upper partition pin
+   * - Pixel crossings, port buffer to spine repeater or upper partition pin (worst 770)
      - 127
      - over the upper partitions
-   * - Pixel crossings, spine repeater to port buffer
+   * - Pixel crossings, spine repeater to port buffer (worst 770)
      - 88
      - over the lower partitions
-   * - Every other net
+   * - Every other net (worst 770)
      - 555
      - all but one of the 549 with both ends on placed cells have their centre between x = 60 and 140 um, the
        staging memories (x = 69.8 to 132.0 um) and the channel between the first two
+   * - All 1,047 nets
+     - 236 / 714 / 97
+     - pixel crossings / driver between x = 60 and 140 um / elsewhere
 
 The nets among the staging memories are routed at a median of 2.37 times the half-perimeter of their pins
 (median 96 um). ``net50067``, for example, joins two buffers 24 um apart at y = 195 um, one on each side of
@@ -43,10 +49,10 @@ The pixel crossings are a separate case. The worst, ``net1069`` (``pixel_repeate
 ps), has both ends at x = 410.8 um but runs its 132 um of M7 at x = 345.4 um, with 57 um of M6 along the south
 row strip and about 65 um of M2 to M6 in the spine. The global route's guides already take that column, so the
 jog is the global router's choice. Over the lower east partition at most 19 M7 wires cross any 8 um of width, so
-M7 itself is not full there. This pass does not change the crossings.
+M7 itself is not full there. The global router's view of M7 is taken up below.
 
 top-slew-probe-1 (scratch)
-   In the same session every one of the 770 nets' drivers that has an SL cell of the same function and size
+   In the same session every one of the worst 770 nets' drivers that has an SL cell of the same function and size
    (662 of them) was taken to SL, which changes no outline. The count fell from 1,311 to 1,179 pins. The drivers
    are not the cause, the wires are, so no threshold or size round can close the item.
 
@@ -109,10 +115,11 @@ top-spine-2 (commit e8e2c24, 108 um spine)
 The top does not repair on global-route parasitics (``flow/ltm_top/grt.tcl``); its ECO round repairs on the
 extracted wires. The worse setup at this stage comes from longer placed wires, not from the memories. In
 top-spine-2 the worst path is the output ``gs_ready`` from ``u_core_reset_sync.stage2`` (-187.0 ps, 574 ps
-from the register's clock pin to the port through eleven cells, with wires of 17.0 and 11.7 fF), then the luma curve of blend lane 0 (-178.7 ps);
+from the register's clock pin to the port through eleven cells, with wires of 17.0 and 11.7 fF), then the
+luma curve of blend lane 0 (-178.7 ps);
 in top-spine-1 the enable of the curve clock gate from the register file (-459.5 ps), whose launching register
-file clock arrived at 728 ps against 418 ps at the gate. With only one overflowing gcell left, at a partition's
-edge, the 108 um spine went on to detailed routing.
+file clock arrived at 728 ps against 418 ps at the gate. With the overflow down to 23 and none of it over
+the memories, the 108 um spine went on to detailed routing.
 
 M7's capacity and the pixel crossings
 -------------------------------------
@@ -156,7 +163,7 @@ The routed stage and the ECO round on the 108 um spine
 ------------------------------------------------------
 
 top-spine-3 (commit e8e2c24, ``make`` at 8 threads in the main build folder)
-   The stage's detailed route ended after 64 iterations with 29 violations (13 shorts, 7 spacing, 9 end-of-line
+   The stage's detailed route ended with 29 violations (13 shorts, 7 spacing, 9 end-of-line
    keep-outs), every one on M5 at y = 244.50 to 244.52 um, the upper row's pin edge, between a partition pin's
    access and VSS. One VSS strap of the top's M8 pairs (20 pairs at a pitch of 18.762 um) lay across that edge
    at y = 243.676 to 245.276 um, so the M5 straps of the spine ran up to 244.524 um to reach it, under partition
@@ -169,7 +176,41 @@ top-spine-3 (commit e8e2c24, ``make`` at 8 threads in the main build folder)
      the setup repair, hold +15.0 ps after the hold repair, and -22.2 ps setup at the round's end in its own view
      (-5.1 ps in run clean-3);
    - 20,426 cells new, moved or resized, and the global route from scratch left overflow 37 (M6 19, M7 17, M3 1),
-     against 158 in run clean-3.
+     against 158 in run clean-3; its detailed route ended with the same 29 violations at the upper pin edge.
+
+   The threshold-swap round found setup at -174.3 ps at SS on the new route's extraction, on the luma curve of
+   blend lane 0 (``magnitude_a`` to ``u_luma_curve.delta_s1``), and its 303 swaps took it to -103.4 ps; hold
+   needed no swap. The flow's summaries of the final database, against run top-final-6 (the same summaries):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database, flow's summaries
+     - top-final-6 (100.17 um)
+     - top-spine-3 (108 um)
+   * - Setup at SS / FF (ps)
+     - +3.3 / +173.2
+     - -103.4 / +115.8
+   * - Hold at SS / FF (ps)
+     - +34.8 / +2.0
+     - +34.1 / +5.6
+   * - Port registers, furthest from the mean at SS (ps)
+     - 60.0 (992 beyond 30 ps)
+     - 72.5 (270 beyond 30 ps)
+   * - Worst clock transition at SS (ps)
+     - 133.0
+     - 37.2
+   * - Slew pins at SS (nets: crossings / driven from x = 60 to 140 um / elsewhere)
+     - 1,311 (236 / 714 / 97)
+     - 1,728 (240 / 996 / 128)
+   * - Cells, cell area, SLVT, utilization
+     - 70,559, 8,695.1 um2, 6.3%, 76.3%
+     - 74,389, 9,017.8 um2, 5.8%, 75.0%
+
+The taller spine took the overflow and the clock transition miss away, but the slew misses among the
+memories grew rather than fell and setup is far from met. Why the round's own view (-22.2 ps) and the new
+route (-174.3 ps) differ so much on the luma curve, and what the slew misses among the memories now are, was
+not read in this pass.
 
 top-spine-5 (scratch clone of commit 04be8f0, 6 threads)
    The stage's global and detailed route with M7 at its whole capacity, on the same clock tree. The global route
@@ -186,7 +227,7 @@ A straight crossing still misses the limit
 ------------------------------------------
 
 ``net278`` in top-spine-5 runs from ``input279`` in the north strip to ``u_pipe3/pix_in_rgb[0]`` with 134.5 um of
-its 142.4 um on M7 and no jog, and reads 104.3 ps at SS. Its extraction gives 1,912 Ohm and 25.3 fF (13.4
+its 142.4 um on M7 and 7 um on M6, and reads 104.3 ps at SS. Its extraction gives 1,912 Ohm and 25.3 fF (13.4
 Ohm/um and 0.178 fF/um). Taking its driver from ``BUFx12f_ASAP7_75t_L`` to SL, to ``BUFx16f`` and to
 ``BUFx24`` in SL, in the same scratch session, brings the far end only to 101.8, 101.1 and 97.3 ps. The wire sets the
 transition, so the plan's crossing, one buffered wire of about 125 um (DR9), cannot meet 80 ps at SS even when
@@ -196,6 +237,7 @@ partitions, and neither has been tried.
 What was not checked
 --------------------
 
-- No sign-off has run on the 108 um spine, and its final database was not built in this pass.
-- Nothing has been built with M7 at its whole capacity and 21 M8 pairs together.
+- No sign-off has run on the 108 um spine; the figures of top-spine-3's final database are the flow's summaries.
+- Nothing has been built with the 108 um spine, M7 at its whole capacity and 21 M8 pairs together.
+- The setup miss on the luma curve and the slew misses of top-spine-3 were not analysed.
 - Why 42 crossings still run more than 50 um over their half-perimeter with M7 open.
