@@ -51,7 +51,7 @@ First review
      - With all grid pin groups at the west end and the engine at the east, the spine wires over the staging memories needed about 100% of the west-east tracks.
      - serious
      - The west column is mirrored so the four grid pin groups meet the engine at the centre line. The staging memories are arranged so that no memory's nets cross another memory. The plan's table of wires against tracks was kept in the plan, not in the floorplan script. The spine was then raised to the memories' height plus a 12 um channel above and below (108 um, review of the spine's height below).
-     - Global route estimates of the top: 707 in the spine after stitching (run top-stitch-1), caused by the memories' full power via stacks from M5 to M8, which closed M6 under each M8 strap; 55 with two-row stacks (run top-pdn-1). The top's global route after the clock tree (run top-route-1, ``flow/ltm_top/grt.tcl``) left 120 (M6 93, M7 26, M4 1) in 12 gcells. Rebuilt on the corrected abstract (run top-route-2): 147 (M6 99, M7 48) in 12 gcells, none of them in the spine; all lie inside the partitions' outlines where their M7 straps end, one step of ten pixel crossing nets. Not zero. The detailed route of run top-route-2 ended with 0 violations. In ``make signoff`` from a clean clone (run clean-2, the third pass's flow): 173 at the stage's global route (M6 153, M7 10, M4 9, M2 1), part of it in the spine over the staging memories, and 117 in the ECO round's route from scratch (M6 109, M7 6, M2 1, M4 1); the stage's detailed route ended with two shorts on M6 against a partition's blockage, the ECO round's with 0 violations. The ECO round of commit c62ce5b on the same stage route (run top-eco-12) left 191 in its route from scratch (M6 152, M7 36, M4 3), and its detailed route ended with 0 violations. Not zero. In ``make signoff`` run clean-3 (commit 29a20c3) the stage's global route gave the same 173, and the ECO round's route from scratch 158 (M6 139, M7 19), its detailed route 0 violations. Not zero. With the spine raised to 108 um (commit e8e2c24, run top-spine-2) the stage's global route leaves 23 (M6 19, M7 4), none over the memories, and the ECO round's route from scratch 37 (run top-spine-3); with M7 also at its whole capacity in the global route (commit 04be8f0) the stage's global route leaves none (runs top-spine-4 and top-spine-5). The detailed routes of both ended with 29 violations at the upper row's pin edge, from an M8 strap across that edge, which commit df90246 moves. Not yet built together.
+     - Global route estimates of the top: 707 in the spine after stitching (run top-stitch-1), caused by the memories' full power via stacks from M5 to M8, which closed M6 under each M8 strap; 55 with two-row stacks (run top-pdn-1). The top's global route after the clock tree (run top-route-1, ``flow/ltm_top/grt.tcl``) left 120 (M6 93, M7 26, M4 1) in 12 gcells. Rebuilt on the corrected abstract (run top-route-2): 147 (M6 99, M7 48) in 12 gcells, none of them in the spine; all lie inside the partitions' outlines where their M7 straps end, one step of ten pixel crossing nets. Not zero. The detailed route of run top-route-2 ended with 0 violations. In ``make signoff`` from a clean clone (run clean-2, the third pass's flow): 173 at the stage's global route (M6 153, M7 10, M4 9, M2 1), part of it in the spine over the staging memories, and 117 in the ECO round's route from scratch (M6 109, M7 6, M2 1, M4 1); the stage's detailed route ended with two shorts on M6 against a partition's blockage, the ECO round's with 0 violations. The ECO round of commit c62ce5b on the same stage route (run top-eco-12) left 191 in its route from scratch (M6 152, M7 36, M4 3), and its detailed route ended with 0 violations. Not zero. In ``make signoff`` run clean-3 (commit 29a20c3) the stage's global route gave the same 173, and the ECO round's route from scratch 158 (M6 139, M7 19), its detailed route 0 violations. Not zero. With the spine raised to 108 um (commit e8e2c24, run top-spine-2) the stage's global route leaves 23 (M6 19, M7 4), none over the memories, and the ECO round's route from scratch 37 (run top-spine-3); with M7 also at its whole capacity in the global route (commit e05b084) the stage's global route leaves none (runs top-spine-4 and top-spine-5). The detailed routes of both ended with 29 violations at the upper row's pin edge, from an M8 strap across that edge, which commit 214cb2e moves. Not yet built together.
    * - DR8
      - The IR-drop split gave 1.0% to the partition and 2.0% to the top, while the kit's figures give about 0.2% in a partition and 2.7% at the top fed at one point per bump.
      - serious

@@ -691,7 +691,7 @@ A dash is a figure that the stage does not give.
      - ltm_top/11_spine_height.rst
    * - top-spine-4
      - ltm_top
-     - replay of top-spine-2's global route with M7 at its whole capacity (commit 04be8f0), scratch script, 3 threads: no crossing more than 100 um over its pins' half-perimeter (47 with M7 derated)
+     - replay of top-spine-2's global route with M7 at its whole capacity (commit e05b084), scratch script, 3 threads: no crossing more than 100 um over its pins' half-perimeter (47 with M7 derated)
      - -
      - -
      - -
@@ -701,7 +701,7 @@ A dash is a figure that the stage does not give.
      - ltm_top/11_spine_height.rst
    * - top-spine-5
      - ltm_top
-     - stage global and detailed route with M7 at its whole capacity (scratch clone of commit 04be8f0, 6 threads); 205 crossing nets over the slew limit before repair (237 in top-spine-3), a straight 142 um crossing at 104.3 ps
+     - stage global and detailed route with M7 at its whole capacity (scratch clone of commit e05b084, 6 threads); 205 crossing nets over the slew limit before repair (237 in top-spine-3), a straight 142 um crossing at 104.3 ps
      - -155.7 (global route)
      - -6,413.8
      - -83.8 (global route)

@@ -156,7 +156,7 @@ top-spine-4 (replay of the stage's global route on top-spine-2's clock tree, 3 t
      - 15,912
      - 7,848
 
-The change (commit 04be8f0 in ``route_layers``, used by the stage's global route, its detailed route and
+The change (commit e05b084 in ``route_layers``, used by the stage's global route, its detailed route and
 the ECO round's route) came after run top-spine-3 below, which ran on the derated M7 of commit e8e2c24.
 
 The routed stage and the ECO round on the 108 um spine
@@ -212,14 +212,14 @@ memories grew rather than fell and setup is far from met. Why the round's own vi
 route (-174.3 ps) differ so much on the luma curve, and what the slew misses among the memories now are, was
 not read in this pass.
 
-top-spine-5 (scratch clone of commit 04be8f0, 6 threads)
+top-spine-5 (scratch clone of commit e05b084, 6 threads)
    The stage's global and detailed route with M7 at its whole capacity, on the same clock tree. The global route
    left no overflow (setup -155.7 ps on its parasitics, against -187.0 ps), and the detailed route ended with the
    same 29 violations at the same pin edge, 806,199 um of wire against 819,092 um. On the routed stage, read in
    a scratch session at SS before any repair, 205 pixel crossing nets are over the slew limit against 237 in
    top-spine-3, the worst at 220.3 ps against 344.0 ps, and none over 300 ps against five.
 
-The M8 pitch (``flow/ltm_top/pdn.tcl``, commit df90246) is now 21 pairs, which leaves every strap at least
+The M8 pitch (``flow/ltm_top/pdn.tcl``, commit 214cb2e) is now 21 pairs, which leaves every strap at least
 5.3 um from both pin edges (checked on the power grid of the changed stage in a scratch folder). Like the M7
 change it has not been routed yet.
 

@@ -12,7 +12,7 @@ The top `ltm_top` is routed to GDS through its ECO round and a last round of thr
 Run clean-3, the last `make signoff` from a clean clone (commit 29a20c3, runs/make_signoff_3.rst), is the same layout before the threshold swaps: setup -16.5 ps at SS on 13 endpoints, -14.4 ps at `gs_ready`, hold -4.9 ps at FF on 42; signed off again with the updated pending list it gave SIGNOFF OPEN. The ECO round's own view ends within 5 ps of setup and at its hold margin, and the route it makes again takes 11 to 20 ps from either; the threshold swaps read that route's own extraction, which gives sign-off's figures, and close the gap without touching a wire.
 The picture shows the routed top of run top-final-6 (cells and M6 and M7 wires): four partitions in two rows, crossed by the pixel buses on M7, around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
-The figures above are those of the 100 um spine, the latest layout signed off. Since then the top's floorplan has changed (runs/ltm_top/11_spine_height.rst). Most slew misses with a located driver stood among the staging memories (714 of 1,047 nets), where only M6 ran west-east, so the spine is now the memories' 84 um plus a 12 um channel above and below, 108 um (commit e8e2c24). Built through the ECO round and the threshold swaps without sign-off (run top-spine-3, the flow's summaries), it lowers the overflow of the ECO round's global route from 158 to 37 and the worst clock transition from 133.0 to 37.2 ps, but is worse elsewhere: setup -103.4 ps at SS (the luma curve of blend lane 0, -174.3 ps before the swaps, where the round's own view had -22.2 ps), 1,728 slew pins at SS (996 nets driven from among the memories), port registers up to 72.5 ps from the mean, and 29 DRC violations from an M8 strap across the upper row's pin edge. Two changes followed and are not built yet: the global route keeps M7 at its whole capacity (commit 04be8f0), which leaves no overflow and shortens the pixel crossings' jogs (runs top-spine-4 and top-spine-5), and the M8 straps are 21 pairs (commit df90246), so that none lies across a pin edge. The next pass builds the three together; if it is not better than run top-final-6, the spine goes back to 100 um. A straight pixel crossing still reads about 100 ps at SS from its wire alone, so the crossings need a lower-resistance rule on M7 or repeaters inside the partitions.
+The figures above are those of the 100 um spine, the latest layout signed off. Since then the top's floorplan has changed (runs/ltm_top/11_spine_height.rst). Most slew misses with a located driver stood among the staging memories (714 of 1,047 nets), where only M6 ran west-east, so the spine is now the memories' 84 um plus a 12 um channel above and below, 108 um (commit e8e2c24). Built through the ECO round and the threshold swaps without sign-off (run top-spine-3, the flow's summaries), it lowers the overflow of the ECO round's global route from 158 to 37 and the worst clock transition from 133.0 to 37.2 ps, but is worse elsewhere: setup -103.4 ps at SS (the luma curve of blend lane 0, -174.3 ps before the swaps, where the round's own view had -22.2 ps), 1,728 slew pins at SS (996 nets driven from among the memories), port registers up to 72.5 ps from the mean, and 29 DRC violations from an M8 strap across the upper row's pin edge. Two changes followed and are not built yet: the global route keeps M7 at its whole capacity (commit e05b084), which leaves no overflow and shortens the pixel crossings' jogs (runs top-spine-4 and top-spine-5), and the M8 straps are 21 pairs (commit 214cb2e), so that none lies across a pin edge. The next pass builds the three together; if it is not better than run top-final-6, the spine goes back to 100 um. A straight pixel crossing still reads about 100 ps at SS from its wire alone, so the crossings need a lower-resistance rule on M7 or repeaters inside the partitions.
 
 ## Targets and results
 
