@@ -210,7 +210,10 @@ top-spine-3 (commit e8e2c24, ``make`` at 8 threads in the main build folder)
 The taller spine took the overflow and the clock transition miss away, but the slew misses among the
 memories grew rather than fell and setup is far from met. Why the round's own view (-22.2 ps) and the new
 route (-174.3 ps) differ so much on the luma curve, and what the slew misses among the memories now are, was
-not read in this pass.
+not read in this pass. The layout picture of the final database (``build/ltm_top/route.png``, not committed)
+shows the top's cells gathered in the west half of the spine, round the memories, the register file and the
+engine, while the east half holds little beyond the second crossing-bus stage, and the pixel crossings spread
+over wide bands of M7 at the die's west and east edges.
 
 top-spine-5 (scratch clone of commit e05b084, 6 threads)
    The stage's global and detailed route with M7 at its whole capacity, on the same clock tree. The global route
