@@ -139,7 +139,7 @@ A taller spine was reviewed from the requirements and the plan alone before it w
      - With the 84 um memories centred in a 124.2 um spine, 20.1 um is left between the memories and each partition row over the memories' 62.2 um length, a channel above the 12 um limit.
      - serious
      - The spine is the memories' height plus one 12 um channel above and one below, 108 um, which still gives 2,188 west-east tracks at the memories (1,688 on M6 and 500 on M4).
-     - Floorplan of run top-spine-2: the memories stand 12.0 um from each partition row
+     - Floorplan of run top-spine-2: the memories stand 12.036 um above the lower row and 11.964 um below the upper row, because ``place_macro`` snaps them to the grid; the lower channel is 0.036 um over the limit and still to be corrected
    * - S2
      - The upper partitions' pixel outputs cross the spine as well as a lower partition. A single repeater at the upper partition's pin would drive about 258 um of M7, about 110 ps at the far end from the wire alone. A repeater at the south side of the spine instead leaves the upper partition's own output driving about 126 um (18.5 fF), against 0.3 fF for the lower instances of the same netlist. The 100 um spine gave 90 ps and 15.0 fF, so the case predates the change.
      - minor

@@ -243,4 +243,7 @@ What was not checked
 - No sign-off has run on the 108 um spine; the figures of top-spine-3's final database are the flow's summaries.
 - Nothing has been built with the 108 um spine, M7 at its whole capacity and 21 M8 pairs together.
 - The setup miss on the luma curve and the slew misses of top-spine-3 were not analysed.
+- The memories stand 12.036 um above the lower row and 11.964 um below the upper row (``place_macro`` snaps
+  them to the grid), so the lower channel is 0.036 um over the 12 um limit; the floorplan does not yet round
+  the memories' height the other way.
 - Why 42 crossings still run more than 50 um over their half-perimeter with M7 open.

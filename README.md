@@ -56,6 +56,7 @@ Open (each miss is in `signoff/pending`, the project's own under `project:` keys
 - the partition's trunk share of 85.7% (runs/ltm_pipe/05_rebuild_ir_and_slew.rst);
 - the top's global route leaves overflow: 173 in the stage's route (part of it in the spine over the staging memories, DR7) and 158 in the ECO round's route from scratch (run clean-3); with the 108 um spine 23 and 37 (runs top-spine-2 and top-spine-3), and none in the stage's global route with M7 at its whole capacity (run top-spine-4), not yet built through the ECO round;
 - the pixel crossings: a crossing routed straight over a partition reads about 100 ps at SS from its wire alone (run top-spine-5), so the single buffered wire per crossing of the plan cannot meet 80 ps (DR9);
+- the 108 um spine's lower channel between the staging memories and the lower row is 12.036 um, 0.036 um over the limit, because the memories snap to the grid (run top-spine-2);
 - the size estimates.
 
 One of the top's `signoff` items is open as a fault of the tool, with a check of the project's own standing in (the row starting 'tool:' in `signoff/pending`), and a second item's figure is wrong in kind as well as missed. Both were tried again with signoff 1.6d (runs top-recheck-1, clean-2, top-final-2 to top-final-4 and clean-3) and gave the same results:
