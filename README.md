@@ -30,7 +30,7 @@ Figures name the run that made them; the commit is the one that added the run re
 | Hold, FF, end-of-life derates | slack >= 0 | sign-off +9.1 ps at FF (+25.9 ps at SS, +17.9 ps at TT) | sign-off, both modes: +2.0 ps at FF, +34.8 ps at SS, +22.9 ps at TT; flat +2.0 ps at FF | pipe-final-5, clean-2 and clean-3; top-final-6 |
 | Partition utilization | 54% at sign-off | 54.8% at sign-off | top 76.3% (cells, taps and macros over the core) | pipe-final-2, clean-3 and top-final-6 |
 | Partition rectangle | near 1.6:1 | 1.60:1, core 206.064 x 128.520 um | | pipe-place-2 |
-| Channels | at most 12 um | | 11.98 um | top-place-4 |
+| Channels | at most 12 um | | 11.98 um between the partition columns (top-place-4); on the 108 um spine 12.036 um between the staging memories and the lower row, open | top-place-4; top-spine-2 |
 | Static IR drop | 0.5% / 2.5% | 0.44% (VDD), 0.31% (VSS) | `make ir-partitions` with each partition's current spread over its pins: top cells 2.60% (VDD), 2.34% (VSS), open; partitions' pins 0.93%; sign-off's own 3.52% (VDD), 3.53% (VSS) lumps each partition's current at one node | pipe-final-5, clean-2 and clean-3; clean-3 and top-final-6 |
 | Slew | 80 ps | 0 pins over, worst 78.2 ps at SS | 1,311 pins over at SS, worst 424.8 ps, open | pipe-final-5, clean-2 and clean-3; clean-3 and top-final-6 |
 | DRC, LVS (sign-off's own) | clean | pass (DRC on 59 of 294 windows) | DRC pass (327 of 1,634 windows); LVS fails on 3,208 n-wells inside the partitions, open as a tool fault (`make well-taps-top`: none of 4,513 n-wells without a tap) | pipe-final-5, clean-2 and clean-3; clean-3 and top-final-6 |
