@@ -291,7 +291,7 @@ A grid is one header beat with ``gs_first`` set and 768 data beats, the last wit
    * - ``gs_last`` before the 768th data beat, or on the header
      - grid discarded, stream error
    * - 768th data beat without ``gs_last``
-     - grid discarded, stream error, beats dropped until the next ``gs_first``
+     - grid discarded, stream error, beats dropped without a further stream error until the next ``gs_first``
 
 ``gs_ready`` is registered.
 It is low while the core domain is in reset, in the cycle after every accepted beat with ``gs_last``, and from the accepted last beat of a complete grid until staging is freed.
@@ -338,12 +338,12 @@ Byte addresses:
    * - 0x00C
      - ``STATUS``
      - RO
-     - 3:0 grid valid, 7:4 live bank, 11:8 committed, 12 staging full, 13 blend busy
+     - 3:0 grid valid, 7:4 live bank, 11:8 committed, 12 staging full (a complete grid is in staging), 13 blend busy (from a blend's start, or a discard, until staging is freed; 0 while a grid waits)
      - 0
    * - 0x010
      - ``IRQ_STATUS``
      - W1C
-     - 3:0 swap of pipe *p*, 4 stream error, 5 grid dropped
+     - 3:0 swap of pipe *p*, 4 stream error, 5 grid dropped; an event in the cycle of a write-one-to-clear leaves its bit set
      - 0
    * - 0x014
      - ``IRQ_ENABLE``
@@ -387,7 +387,7 @@ Byte addresses:
      - 256
 
 Unused bits read 0.
-Writing 1 to a pipe apply bit copies that pipe's staging set to its ``cfg_`` outputs within 4 core cycles, and the bit then reads 0.
+Writing 1 to a pipe apply bit copies that pipe's staging set to its ``cfg_`` outputs before the write's AHB transfer completes, so a frame whose ``sof`` comes after it uses the new set, and the bit then reads 0.
 Writing 1 to the curve apply bit keeps it set until the next blend start copies the curves.
 The status bits are as the register file sees them through the port registers.
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows it through a synchronizer into the fabric domain.
@@ -416,9 +416,9 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n`` alone
-     - Core registers reset: pixel outputs 0, grid valid clear in every partition, staging empty, committed flags clear, registers to their reset values. ``gs_ready`` is low. A pixel or beat presented during reset is ignored. An AHB transfer gets an ERROR response and is not performed, then or after the reset. The crossing bus is not affected.
+     - Core registers reset: pixel outputs 0, grid valid clear in every partition, staging empty, committed flags clear, registers to their reset values, the pipes' configuration (``cfg_``) to 0. ``gs_ready`` is low. A pixel or beat presented during reset is ignored, and pixels presented before the next ``sof`` use G = 0. An AHB transfer gets an ERROR response and is not performed, then or after the reset. The crossing bus is not affected.
    * - ``fabric_rst_n`` alone
-     - AHB slave and ``irq`` reset. ``ahb_hreadyout`` is low during the reset and until the request and acknowledge of any earlier transfer have cleared through both synchronizers. A write in flight either completes intact or is not performed. The core domain, its registers and the pixel and grid traffic are not affected. The crossing bus is not affected.
+     - AHB slave and ``irq`` reset. ``fabric_rst_n`` is the HRESETn of the AHB-Lite bus: the master and interconnect are reset with the slave and abandon a transfer in flight. ``ahb_hreadyout`` is low during the reset and until the request and acknowledge of any earlier transfer have cleared through both synchronizers. A write in flight either completes intact or is not performed. The core domain, its registers and the pixel and grid traffic are not affected. The crossing bus is not affected.
    * - both
      - both of the above
 

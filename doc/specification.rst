@@ -194,7 +194,8 @@ Blend engine
 ------------
 
 The engine handles one grid at a time and ``BLEND_LANES`` entries per cycle (package ``ltm_pkg``, 1 as built, 1 to 4 accepted).
-A grid takes 768 x 4 / ``BLEND_LANES`` cycles of blending plus a pipeline fill of at most 64 cycles: 3,072 cycles at one lane and 1,536 at two.
+A grid takes 768 x 4 / ``BLEND_LANES`` cycles of blending plus a pipeline fill of at most 64 cycles while its pipe is in vertical blanking; window fetches during a frame can lengthen it.
+The blending alone takes 3,072 cycles at one lane and 1,536 at two.
 The commit reaches the partition at most 16 cycles after ``gs_ready`` returns.
 
 Weight
@@ -236,7 +237,9 @@ Order of grids
 The engine keeps a committed flag per pipe.
 It is set by the commit and cleared when that pipe's ``grid_live_bank`` changes, or when the pipe is disabled.
 A grid whose pipe has its committed flag set waits in staging, so a blend never overwrites a committed grid.
+A blend starts when a complete grid is in staging and its pipe is enabled with its committed flag clear.
 A grid for a disabled pipe is discarded when it completes, and the blend of a pipe that is disabled is abandoned without a commit.
+A grid waiting in staging when its pipe is disabled is discarded at once and sets the grid-dropped interrupt.
 Staging is freed when a blend ends or a grid is discarded.
 An abandoned blend does not set the grid-dropped interrupt, which only a complete grid discarded for a disabled pipe sets.
 
@@ -264,6 +267,7 @@ Clocks, resets and modes
      - scan shift
 
 The two functional clocks are asynchronous.
+The handshakes between the two clocks hold for a ``fabric_clk`` period of 1.5 to 4 ``core_clk`` periods.
 Crossings use two-flop synchronizers and qualified bundles.
 ``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously and released through a reset synchronizer at each level.
 All other registers use a synchronous reset or none, because the kit's scan flops have no asynchronous reset.
