@@ -44,7 +44,7 @@ check-floorplan-fails: ltm_pipe-place
 	openroad -python -no_init -no_splash -exit tests/check_floorplan_bad_pin.py \
 	  $(BUILD)/ltm_pipe/3_place.odb $(BUILD)/ltm_pipe/bad_pin.odb
 
-ci: model-test reset-xcheck bench ltm_pipe-place check-floorplan check-floorplan-fails early-pipe early-top
+ci: model-test reset-xcheck bench bench-lanes ltm_pipe-place check-floorplan check-floorplan-fails early-pipe early-top
 
 # Every level from its sources to GDS, then the whole sign-off of each level with its figures recorded,
 # and the project's own scripts. The thread counts are fixed, so that a run repeats exactly. The top's

@@ -115,9 +115,9 @@ Each case is settled where the specification already gives the outcome.
      - ``register_order``: knots written around a blend start with and without the apply bit
    * - R5
      - A fabric reset alone during an AHB write can change the request bundle while the core domain samples it, and corrupt a core register.
-     - ``ahb_hreadyout`` is low after a fabric reset until the request and acknowledge have cleared, and a write in flight completes intact or not at all (interface, Resets). The bundle registers have no reset, and the core side takes a request only after it has seen it low (Clocks, resets and modes).
+     - A transfer taken after a fabric reset waits in its data phase until the request and acknowledge of an earlier transfer have cleared, and a write in flight completes intact or not at all (interface, Resets). The bundle registers have no reset, and the core side takes a request only after it has seen it low (Clocks, resets and modes).
      - settled
-     - ``reset_fabric``: eight fabric resets hitting a write at different points of the handshake, every register read back
+     - ``reset_fabric``: eight fabric resets hitting a write at different points of the handshake, every register read back; then resets of 1 to 4 cycles after a write, a read or nothing in flight, each followed by a read of ``ID`` or a write in the master's first cycle out of reset
 
 The stream framing errors of the interface are covered by ``framing``.
 

@@ -293,8 +293,9 @@ A grid is one header beat with ``gs_first`` set and 768 data beats, the last wit
    * - 768th data beat without ``gs_last``
      - grid discarded, stream error, beats dropped without a further stream error until the next ``gs_first``
 
-``gs_ready`` is registered.
-It is low while the core domain is in reset, in the cycle after every accepted beat with ``gs_last``, and from the accepted last beat of a complete grid until staging is freed.
+``gs_ready`` is registered and changes only at ``core_clk`` edges.
+It is low from the first edge of a core reset to the end of the first cycle after the reset synchronizer releases, in the cycle after every accepted beat with ``gs_last``, and from the accepted last beat of a complete grid until staging is freed.
+A beat taken at the edge that first samples a core reset is dropped with the open grid.
 A complete grid for a disabled pipe is discarded, frees staging within 6 cycles of its last beat, and sets the grid-dropped interrupt. An abandoned blend sets no interrupt.
 
 AHB-Lite slave
@@ -418,13 +419,15 @@ Resets
    * - ``core_rst_n`` alone
      - Core registers reset: pixel outputs 0, grid valid clear in every partition, staging empty, committed flags clear, registers to their reset values, the pipes' configuration (``cfg_``) to 0. ``gs_ready`` is low. A pixel or beat presented during reset is ignored, and pixels presented before the next ``sof`` use G = 0. An AHB transfer gets an ERROR response and is not performed, then or after the reset. The crossing bus is not affected.
    * - ``fabric_rst_n`` alone
-     - AHB slave and ``irq`` reset. ``fabric_rst_n`` is the HRESETn of the AHB-Lite bus: the master and interconnect are reset with the slave and abandon a transfer in flight. ``ahb_hreadyout`` is low during the reset and until the request and acknowledge of any earlier transfer have cleared through both synchronizers. A write in flight either completes intact or is not performed. The core domain, its registers and the pixel and grid traffic are not affected. The crossing bus is not affected.
+     - AHB slave and ``irq`` reset. ``fabric_rst_n`` is the HRESETn of the AHB-Lite bus: the master and interconnect are reset with the slave and abandon a transfer in flight. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the first ``fabric_clk`` edge of the reset, and stay so while no data phase waits. A transfer taken before the request and acknowledge of an earlier transfer have cleared through both synchronizers waits in its data phase until they have. A write in flight either completes intact or is not performed. The core domain, its registers and the pixel and grid traffic are not affected. The crossing bus is not affected.
    * - both
      - both of the above
 
 A reset is asserted asynchronously and released synchronously, through a two-stage reset synchronizer in each clock domain of each level.
-The first cycle after the synchronizer releases is an ordinary cycle: a pixel or beat presented in it is taken.
-An AHB transfer presented then is held in wait states after a fabric reset until the earlier handshake has cleared, and gets ERROR after a core reset until the core domain's alive flag has crossed into the fabric domain (16 core cycles and two fabric cycles).
+The first cycle after the synchronizer releases is an ordinary cycle for pixels: a pixel presented in it is taken.
+``gs_ready``, a register, rises at the end of that cycle, so a beat presented in it is taken in the next.
+The AHB-Lite master's first address phase after ``fabric_rst_n`` rises comes at the edge that releases the slave's synchronizer, and is taken.
+An AHB transfer is held in wait states after a fabric reset until the earlier handshake has cleared, and gets ERROR after a core reset until the core domain's alive flag has crossed into the fabric domain (16 core cycles and two fabric cycles).
 
 Where requests meet
 -------------------

@@ -273,7 +273,8 @@ Crossings use two-flop synchronizers and qualified bundles.
 All other registers use a synchronous reset or none, because the kit's scan flops have no asynchronous reset.
 
 The AHB request bundle (address, write data and direction) has no reset, so a fabric reset cannot change it while the core domain samples it.
-After a fabric reset the slave holds ``ahb_hreadyout`` low until the request and acknowledge of any earlier transfer have cleared through both synchronizers.
+During a fabric reset and after it, ``ahb_hreadyout`` is high whenever no data phase of the slave waits (AMBA 3 AHB-Lite Protocol Specification, Reset and Transfer types).
+A transfer taken before the request and acknowledge of an earlier transfer have cleared through both synchronizers waits in its own data phase until they have, the master's first transfer out of reset included.
 The core side takes a request only on its rising edge after the core domain has seen it low, so a request left high across a core reset is never performed.
 
 Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).

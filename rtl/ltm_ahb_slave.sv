@@ -84,9 +84,13 @@ module ltm_ahb_slave (
     end
   end
 
+  // HRESETn is released after a rising edge of HCLK, so the master's first address phase can come at the
+  // edge that releases this reset synchronizer: it is kept, and waits in its data phase until the earlier
+  // handshake has cleared. Other address phases in reset do not occur, since the master is reset too and
+  // drives IDLE.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= READY;
+      state <= take ? PENDING : READY;
       access_request <= 1'b0;
     end else begin
       case (state)
@@ -138,7 +142,9 @@ module ltm_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = rst_n && (((state == READY) && clear_done) || (state == DONE) || (state == ERROR_SECOND));
-  assign ahb_hresp = rst_n && ((state == ERROR_FIRST) || (state == ERROR_SECOND));
+  // decoded from the state register alone, so they change only at fabric_clk edges; reset leaves READY, in
+  // which HREADYOUT is high and an IDLE transfer gets a zero-wait OKAY
+  assign ahb_hreadyout = data_phase_end;
+  assign ahb_hresp = (state == ERROR_FIRST) || (state == ERROR_SECOND);
 
 endmodule

@@ -44,6 +44,10 @@ module ltm_blend (
 
   localparam int LANES = ltm_pkg::BLEND_LANES;
   localparam int CREDIT = ltm_pkg::READ_QUEUE_DEPTH;
+  // The word queues hold the reads in flight and the words that wait for the window. A word reaches
+  // the window about 9 cycles after its read is issued; at four lanes the window takes a word every
+  // cycle, more than 8 in 9 cycles, so the queues then have 16 places.
+  localparam int QUEUE_DEPTH = (LANES == 4) ? 2 * CREDIT : CREDIT;
   localparam int LANE_LATENCY = 9;
   localparam int SETUP_CYCLES = 5;
   localparam logic [9:0] LAST_INDEX = 10'(ltm_pkg::GRID_WORDS - 1);
@@ -237,15 +241,18 @@ module ltm_blend (
     end
   end
 
-  // read issue, limited by the free places in the word queues
+  // read issue, limited by the partition's read queue (at most CREDIT reads without their data_valid
+  // pulse) and by the free places in the word queues
   logic [9:0] issue_index;
   logic       issue_done;
   logic       issue;
-  logic [$clog2(CREDIT):0] in_flight;
+  logic [$clog2(QUEUE_DEPTH):0] in_flight;
   logic       returned;
   logic       window_fill;
 
-  assign issue = (state == BLEND) && !abandon && !issue_done && (in_flight != ($clog2(CREDIT)+1)'(CREDIT));
+  assign issue = (state == BLEND) && !abandon && !issue_done
+                 && (read_outstanding != ($clog2(CREDIT)+1)'(CREDIT))
+                 && (in_flight != ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH));
   assign returned = |(grid_rd_data_valid & (4'b0001 << pipe));
 
   always_ff @(posedge clk) begin
@@ -266,9 +273,11 @@ module ltm_blend (
           issue_index <= issue_index + 1'b1;
           issue_done <= issue_index == LAST_INDEX;
         end
-        in_flight <= in_flight + ($clog2(CREDIT)+1)'(issue) - ($clog2(CREDIT)+1)'(window_fill);
+        in_flight <= in_flight + ($clog2(QUEUE_DEPTH)+1)'(issue) - ($clog2(QUEUE_DEPTH)+1)'(window_fill);
       end
-      read_outstanding <= read_outstanding + ($clog2(CREDIT)+1)'(|grid_rd_valid) - ($clog2(CREDIT)+1)'(returned);
+      // counted from the issue, so that the read that the next cycle's grid_rd_valid carries is in it
+      read_outstanding <= read_outstanding + ($clog2(CREDIT)+1)'(issue && !first_grid)
+                          - ($clog2(CREDIT)+1)'(returned);
       staging_read_enable <= issue;
       for (int p = 0; p < 4; p++) begin
         grid_rd_valid[p] <= issue && !first_grid && (pipe == 2'(p));
@@ -302,7 +311,7 @@ module ltm_blend (
 
   ltm_blend_fifo #(
     .WIDTH (128),
-    .DEPTH (CREDIT)
+    .DEPTH (QUEUE_DEPTH)
   ) u_new_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -317,7 +326,7 @@ module ltm_blend (
 
   ltm_blend_fifo #(
     .WIDTH (128),
-    .DEPTH (CREDIT)
+    .DEPTH (QUEUE_DEPTH)
   ) u_previous_fifo (
     .clk       (clk),
     .rst_n     (rst_n),

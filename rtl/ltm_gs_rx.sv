@@ -34,8 +34,9 @@ module ltm_gs_rx (
   logic         complete_pending;
   logic         data_beat;
 
-  // ready is registered and also held low by the synchronized reset
-  assign gs_ready = ready && rst_n;
+  // ready is the port's register: low from the first edge in reset to the first edge after the
+  // synchronized reset is released, and changed only at clk edges
+  assign gs_ready = ready;
 
   // port register; the framing below works on the registered beat, so a port signal
   // reaches no logic but this register and the ready flop
@@ -57,7 +58,7 @@ module ltm_gs_rx (
   // complete grid waits in staging
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b1;
+      ready <= 1'b0;
     end else begin
       ready <= !(gs_valid && gs_ready && gs_last) && !(busy && !staging_free)
                && !(data_beat && last && final_beat);

@@ -280,6 +280,11 @@ module ltm_top_tb;
   bit     fabric_sync2;
   bit     fabric_in_reset;
   bit     fabric_reset_prev;
+  // the AHB-Lite master and interconnect, reset by fabric_rst_n itself (HRESETn): asserted at once, and
+  // released at the first rising edge that samples fabric_rst_n high (AMBA 3 AHB-Lite, Reset)
+  bit     fabric_rst_n_seen;
+  bit     fabric_master_reset;
+  bit     fabric_master_reset_prev;
   bit     fabric_judge;
   int     core_reset_request;
   int     fabric_reset_request;
@@ -1268,12 +1273,14 @@ module ltm_top_tb;
     gs_first = beat_current.first;
     gs_last = beat_current.last;
     gs_data = beat_current.first ? beat_current.header : beat_data(beat_current.gid, beat_current.k);
-    accepted = gs_ready === 1'b1 && !core_in_reset;
+    // the source takes gs_ready as it stands at the rising edge; a beat taken at the edge that first
+    // samples a core reset is dropped with the open grid
+    accepted = gs_ready === 1'b1;
     if (accepted) begin
       beats_accepted++;
       beat_accept_cycle = core_cycle;
       if (beat_current.last) last_beat_cycle = core_cycle;
-      grid_receive(beat_current, gs_data, core_cycle);
+      if (!core_in_reset) grid_receive(beat_current, gs_data, core_cycle);
       beat_busy = 1'b0;
     end
   endfunction
@@ -1322,8 +1329,10 @@ module ltm_top_tb;
       end
       default: ;
     endcase
-    // ready may also drop for the one cycle after any accepted last beat
-    if (st_state == 0 && gs_ready !== 1'b1 && !(gs_ready === 1'b0 && core_cycle == last_beat_cycle + 1)) begin
+    // ready may also drop for the one cycle after any accepted last beat, and is still low in the first
+    // cycle after the reset synchronizer releases, since the ready register leaves reset at the next edge
+    if (st_state == 0 && gs_ready !== 1'b1 && !(gs_ready === 1'b0 && core_cycle == last_beat_cycle + 1)
+        && !(gs_ready === 1'b0 && core_cycle == core_release_cycle)) begin
       fail($sformatf("gs_ready is %b while staging is empty", gs_ready));
     end
   endfunction
@@ -1521,10 +1530,6 @@ module ltm_top_tb;
   longint   d_addr_core;
   int       d_waits;
   bit       d_error_first;
-  bit       ahb_recovering;
-  int       ahb_recover_limit;
-  longint   ahb_last_done;
-  int       ahb_recover_cycles;
   int       ahb_next_id;
   bit       res_done [1024];
   int       res_resp [1024];
@@ -1866,7 +1871,6 @@ module ltm_top_tb;
     logic [31:0] value;
     logic [31:0] known;
     ahb_transfers++;
-    ahb_last_done = fabric_cycle;
     if (resp == RESP_ERROR) ahb_errors_seen++;
     expected = expect_response(req, t_addr, $realtime, certain);
     if (req.check && expected != 2 && resp != expected) begin
@@ -1931,32 +1935,32 @@ module ltm_top_tb;
     bit hready;
     int resp;
 
-    // outputs of this cycle
+    // outputs of this cycle; during reset all slaves keep HREADYOUT high (AMBA 3 AHB-Lite, Reset)
+    if (fabric_master_reset_prev) begin
+      if (fabric_judge && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("during fabric reset: hreadyout %b hresp %b, expected high and OKAY", ahb_hreadyout,
+                       ahb_hresp));
+      end
+    end
     if (fabric_reset_prev) begin
-      if (fabric_judge && ahb_hreadyout !== 1'b0) fail("ahb_hreadyout is high during fabric reset");
       if (fabric_judge && irq !== 1'b0) fail("irq is high during fabric reset");
     end
 
-    if (fabric_in_reset) begin
-      // without an earlier transfer the handshake synchronizers still have to clear
-      if (!fabric_reset_prev) begin
-        ahb_recover_limit = (d_kind == D_DUT || fabric_cycle - ahb_last_done < 16) ? 64 : 8;
-      end
-      ahb_recovering = 1'b1;
+    // the master and the interconnect are reset with the slave and abandon a transfer in flight
+    if (fabric_master_reset) begin
       ahb_abort_all();
-      ahb_recover_cycles = 0;
     end
 
     if (d_kind == D_PHANTOM) begin
       hready = d_waits == 0;
-      if (!fabric_reset_prev && fabric_judge && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      if (!fabric_master_reset_prev && fabric_judge && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         fail("slave is not idle OKAY while another slave owns the data phase");
       end
     end else begin
       hready = ahb_hreadyout === 1'b1;
     end
 
-    if (!fabric_reset_prev && fabric_judge && !fabric_in_reset) begin
+    if (!fabric_master_reset_prev && fabric_judge && !fabric_master_reset) begin
       if (d_kind == D_DUT) begin
         d_waits++;
         if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0) begin
@@ -1975,25 +1979,15 @@ module ltm_top_tb;
           d_waits = 0;
         end
       end else if (d_kind == D_NONE) begin
-        if (ahb_recovering) begin
-          if (ahb_hreadyout === 1'b1) begin
-            ahb_recovering = 1'b0;
-            if (verbose) note($sformatf("ahb_hreadyout high %0d fabric cycles after fabric reset", ahb_recover_cycles));
-          end
-          ahb_recover_cycles++;
-          if (ahb_recover_cycles > ahb_recover_limit) begin
-            fail($sformatf("ahb_hreadyout has not returned %0d fabric cycles after fabric reset", ahb_recover_limit));
-            ahb_recovering = 1'b0;
-          end
-        end
-        if (!ahb_recovering && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        // also in the first cycles after a fabric reset: the slave has no data phase that waits
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
           fail($sformatf("idle data phase: expected zero-wait OKAY, seen hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
         end
       end
     end
 
     // this cycle's bus
-    if (!a_valid && !fabric_in_reset && ahb_queue.size() > 0) begin
+    if (!a_valid && !fabric_master_reset && ahb_queue.size() > 0) begin
       a_req = ahb_queue.pop_front();
       a_valid = 1'b1;
     end
@@ -2013,7 +2007,7 @@ module ltm_top_tb;
     end
     ahb_hwdata = (d_kind == D_DUT && d_req.write) ? d_req.wdata : $urandom;
 
-    if (fabric_in_reset) return;
+    if (fabric_master_reset) return;
 
     if (hready) begin
       if (d_kind == D_DUT) begin
@@ -2088,6 +2082,7 @@ module ltm_top_tb;
     // a clock that starts at 1 in a random start falls at time 0, which is not a cycle
     if ($realtime > 0) begin
       fabric_cycle++;
+      fabric_rst_n_seen = fabric_rst_n;
       if (!fabric_rst_n) begin
         fabric_sync1 = 1'b0;
         fabric_sync2 = 1'b0;
@@ -2107,13 +2102,36 @@ module ltm_top_tb;
       end
       if (fabric_reset_prev && !fabric_judge) fabric_judge = 1'b1;
       fabric_in_reset = !fabric_rst_n || !fabric_sync2;
+      fabric_master_reset = !fabric_rst_n || !fabric_rst_n_seen;
       crossing_bus_step();
       ahb_step();
       check_irq();
       if (irq === 1'b1 && !irq_prev) irq_rise_time = $realtime;
       irq_prev = irq === 1'b1;
       fabric_reset_prev = fabric_in_reset;
+      fabric_master_reset_prev = fabric_master_reset;
       -> fabric_tick;
+    end
+  end
+
+  // gs_ready, ahb_hreadyout and ahb_hresp change only at a rising edge of their own clock: the source
+  // and the AHB-Lite master sample them there, and a change between edges could leave a sampling flop
+  // metastable
+  realtime core_rise_time;
+  realtime fabric_rise_time;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+  always @(posedge fabric_clk) fabric_rise_time = $realtime;
+
+  always @(gs_ready) begin
+    if (core_judge && $realtime != core_rise_time) begin
+      fail($sformatf("gs_ready changed to %b between core_clk edges", gs_ready));
+    end
+  end
+
+  always @(ahb_hreadyout or ahb_hresp) begin
+    if (fabric_judge && $realtime != fabric_rise_time) begin
+      fail($sformatf("ahb_hreadyout %b, ahb_hresp %b changed between fabric_clk edges", ahb_hreadyout, ahb_hresp));
     end
   end
 
@@ -2404,6 +2422,13 @@ module ltm_top_tb;
     grid_update = int'($ceil((irq_rise_time - (t_last + core_period_ns / 2.0)) / core_period_ns));
     ready_return = int'(st_rise_cycle - rx_last_complete);
     note($sformatf("gs_ready returned %0d core cycles after the last beat", ready_return));
+    // specification, Blend engine: BLEND_CYCLES of blending and a pipeline fill of at most 64 cycles, in
+    // vertical blanking; the last beat's port register, the end-of-grid flag and the staging-full flag
+    // come before the blend starts, and the ready register after it frees staging
+    if (ready_return > BLEND_CYCLES + 64 + 4) begin
+      fail($sformatf("gs_ready returned %0d cycles after the last beat of a grid blended in vertical blanking, at most %0d",
+                     ready_return, BLEND_CYCLES + 64 + 4));
+    end
     reg_write(12'h010, 32'h01);
     reg_write(12'h014, 32'h00);
     core_wait(64);
@@ -2671,9 +2696,12 @@ module ltm_top_tb;
     core_reset_request = 0;
     while (core_release_cycle <= assert_cycle) @(core_tick);
     ahb_post(1'b0, 12'h000, 32'h0, id, 3'd2, 2'b10, 1'b1, 0, 1'b0);
-    if (beats_accepted != header_count + 1 || beat_accept_cycle != core_release_cycle) begin
-      fail($sformatf("header beat presented in the first cycle after core reset (cycle %0d) was taken in cycle %0d",
-                     core_release_cycle, beat_accept_cycle));
+    // gs_ready is the port's register, which leaves reset at the first edge after the synchronizer's
+    // release: the header presented in the first cycle waits that one cycle and is taken in the next
+    @(core_tick);
+    if (beats_accepted != header_count + 1 || beat_accept_cycle != core_release_cycle + 1) begin
+      fail($sformatf("header beat presented in the first cycle after core reset (cycle %0d) was taken in cycle %0d, expected %0d",
+                     core_release_cycle, beat_accept_cycle, core_release_cycle + 1));
     end
     ahb_result(id, resp, data);
     if (resp == RESP_OKAY && data != 32'h4c544d31) fail($sformatf("ID read just after core reset returned %h", data));
@@ -2775,6 +2803,41 @@ module ltm_top_tb;
     fabric_reset_request = 0;
     ahb_result(id, resp, data);
     read_all_registers();
+
+    // The master's first transfer out of a fabric reset of 1 to 4 cycles, with a write, a read or nothing
+    // in flight before it; the read data register holds another register's value. The address phase comes
+    // at the edge that releases the slave's reset synchronizer. An OKAY read must return ID, and an OKAY
+    // write must be performed.
+    for (int cycles = 1; cycles <= 4; cycles++) begin
+      for (int earlier = 0; earlier < 3; earlier++) begin
+        for (int is_write = 0; is_write < 2; is_write++) begin
+          logic [31:0] value;
+          reg_write(12'h054, 32'h1234);
+          reg_read(12'h054, data);
+          if (earlier < 2) begin
+            ahb_post(earlier == 0, (earlier == 0) ? 12'h058 : 12'h054, 32'($urandom_range(0, 4095)), id);
+            while (!(d_kind == D_DUT && d_req.id == id) && !res_done[id % 1024]) @(fabric_tick);
+          end
+          fabric_reset_request = 1;
+          fabric_wait(cycles);
+          value = 32'($urandom_range(0, 65535));
+          ahb_post(is_write == 1, (is_write == 1) ? 12'h054 : 12'h000, value, id);
+          fabric_reset_request = 0;
+          ahb_result(id, resp, data);
+          if (is_write == 1) begin
+            reg_read(12'h054, data);
+            if (resp == RESP_OKAY && data != value) begin
+              fail($sformatf("write at the end of a %0d-cycle fabric reset answered OKAY, STEP_Y(1) holds %h", cycles,
+                             data));
+            end
+          end else if (resp == RESP_OKAY && data != 32'h4c544d31) begin
+            fail($sformatf("read at the end of a %0d-cycle fabric reset answered OKAY with %h", cycles, data));
+          end
+          if (maybe_valid) reg_read(maybe_addr, data);
+          maybe_valid = 1'b0;
+        end
+      end
+    end
 
     video_wait(4'hf);
     grid_wait_idle();
@@ -3498,6 +3561,9 @@ module ltm_top_tb;
     fabric_sync2 = 1'b0;
     fabric_in_reset = 1'b1;
     fabric_reset_prev = 1'b0;
+    fabric_rst_n_seen = 1'b0;
+    fabric_master_reset = 1'b1;
+    fabric_master_reset_prev = 1'b0;
     fabric_judge = 1'b0;
     core_reset_request = 1;
     fabric_reset_request = 1;
@@ -3540,10 +3606,6 @@ module ltm_top_tb;
     d_kind = D_NONE;
     d_waits = 0;
     d_error_first = 1'b0;
-    ahb_recovering = 1'b0;
-    ahb_recover_limit = 8;
-    ahb_last_done = -100;
-    ahb_recover_cycles = 0;
     ahb_next_id = 0;
     ahb_transfers = 0;
     ahb_errors_seen = 0;
