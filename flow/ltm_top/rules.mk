@@ -56,9 +56,10 @@ endef
 
 .PHONY: ltm_top ltm_top-synth ltm_top-floorplan ltm_top-tapcell ltm_top-pdn ltm_top-scan ltm_top-place \
   ltm_top-report ltm_top-route-estimate ltm_top-lanes ltm_top-stitch ltm_top-stitch-route-estimate \
-  ltm_top-cts ltm_top-grt ltm_top-route ltm_top-eco ltm_top-eco-swap ltm_top-final ltm_top-gds ltm_top-summary FORCE
+  ltm_top-cts ltm_top-grt ltm_top-route ltm_top-eco ltm_top-eco-swap ltm_top-final ltm_top-gds ltm_top-summary \
+  ltm_top-views FORCE
 
-ltm_top: ltm_top-gds ltm_top-summary ltm_top-image
+ltm_top: ltm_top-gds ltm_top-summary ltm_top-image ltm_top-views
 ltm_top-synth: $(LTM_TOP_BUILD)/1_synth.v
 ltm_top-floorplan: $(LTM_TOP_BUILD)/2_1_floorplan.odb
 ltm_top-tapcell: $(LTM_TOP_BUILD)/2_2_tapcell.odb
@@ -169,6 +170,23 @@ $(LTM_TOP_BUILD)/6_final.gds: $(LTM_TOP_BUILD)/6_final.def $(LTM_TOP_BUILD)/klay
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(LTM_TOP_BUILD)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LTM_TOP_BUILD)/logs/6_gds.log 2>&1 \
 	  || { rm -f $@; tail -30 $(LTM_TOP_BUILD)/logs/6_gds.log; exit 1; }
+
+# hand-off views of the final database for chip integration, one corner a session: SPEF and Liberty at
+# each corner, and the abstract LEF with the slow corner
+LTM_TOP_VIEWS := $(foreach c,SS TT FF,$(LTM_TOP_BUILD)/views/ltm_top_$(c).lib) $(LTM_TOP_BUILD)/views/ltm_top.lef
+ltm_top-views: $(LTM_TOP_VIEWS)
+$(LTM_TOP_BUILD)/stamps/views: $(LTM_TOP_BUILD)/6_final.odb flow/ltm_top/views.tcl flow/ltm_top/corners.tcl \
+    $(LTM_TOP_TIMING) $(LTM_TOP_FINAL_LIBS) FORCE
+	@$(LTM_TOP_STAMP)
+define ltm_top_views
+	mkdir -p $(LTM_TOP_BUILD)/views $(LTM_TOP_BUILD)/logs
+	LTM_TOP_CORNER=$(1) $(LTM_TOP_OPENROAD_FINAL) flow/ltm_top/views.tcl > $(LTM_TOP_BUILD)/logs/7_views_$(1).log 2>&1 \
+	  || { tail -30 $(LTM_TOP_BUILD)/logs/7_views_$(1).log; exit 1; }
+endef
+$(LTM_TOP_BUILD)/views/ltm_top_SS.lib $(LTM_TOP_BUILD)/views/ltm_top.lef &: $(LTM_TOP_BUILD)/stamps/views
+	$(call ltm_top_views,SS)
+$(foreach c,TT FF,$(LTM_TOP_BUILD)/views/ltm_top_$(c).lib): $(LTM_TOP_BUILD)/views/ltm_top_%.lib: $(LTM_TOP_BUILD)/stamps/views
+	$(call ltm_top_views,$*)
 
 # setup, hold, tree and area figures of a stage at one corner, one session each; the final
 # database's figures read the partition's final views
