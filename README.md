@@ -48,7 +48,7 @@ The top without partitions synthesizes to 35,407 cells at two lanes, 42,056 at t
 
 Closed: specification, reference model, RTL of both levels, the self-checking testbench (12 runs, about 20 s in Verilator), coverage and mutants at both levels (coverage in CI), constraints by mode, the automotive set-up, the partition's flow to GDS and hand-off views with SIGNOFF PASS (runs pipe-final-5, clean-2 and clean-3), the top's flow to GDS through its ECO round, and `make signoff` end to end from a clean checkout (run clean-3: 5 h 10 min from the clone to the end of the project's checks, with one restart on the same build folder, beside other work).
 
-**RTL freeze** is declared at commit a0e9667, the last change to `rtl/`. Any later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+**RTL freeze** is declared at commit a0e9667. Any later RTL change needs a reason from a report, a review or a failing test, named in its commit message. The one since, commit 3a96014 (the AHB-Lite slave across a fabric reset, `gs_ready` at a core reset and the four-lane blend rate, all at the top), names the bench cases that failed before it.
 
 Open (each miss is in `signoff/pending`, the project's own under `project:` keys):
 
@@ -69,11 +69,13 @@ The gate-level failure of the stress test on the top's final netlist in run top-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement with its checks, `signoff run --early` at both levels |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bench at 2, 3 and 4 blend lanes (`make bench-lanes`), the partition flow through global placement with its checks, `signoff run --early` at both levels |
+| `make bench-lanes` | the bench's `workload` and `blend_step` runs at BLEND_LANES = 2, 3 and 4, each on its own copy of the package (sign-off's bench runs the package as built), with the blend-time bound among their checks |
 | `make signoff` | both levels from their sources to GDS, whole `signoff run` of each with `--record`, then the project's checks, at a fixed thread count (8); the top's stages run beside the partition's (on its early views) and both detailed routes may run at once (about 45 GB at the peak in run clean-2, the top's sessions first in line for the kernel's out-of-memory stop); `SIGNOFF_ROUTE_AFTER=build/ltm_pipe/6_final.odb` runs them one after the other |
 | `make ltm_pipe` | partition flow to GDS, hand-off views (`ltm_pipe-views`), summaries, scan flush and pictures |
 | `make ltm_pipe-views-early` | the partition's early views from its clock tree, on which the top is built |
-| `make ltm_top` | top flow to GDS: floorplan, placement, stitch, tree, global and detailed route on the early views; ECO round, threshold-swap round on the routed database (`ltm_top-eco-swap`), final database and GDS on the final views (`LTM_TOP_FINAL_FROM=5_2_route` finalizes without the ECO rounds) |
+| `make ltm_top` | top flow to GDS: floorplan, placement, stitch, tree, global and detailed route on the early views; ECO round, threshold-swap round on the routed database (`ltm_top-eco-swap`), final database and GDS on the final views (`LTM_TOP_FINAL_FROM=5_2_route` finalizes without the ECO rounds); hand-off views (`ltm_top-views`) |
+| `make ltm_top-views` | the top's hand-off views for chip integration in `build/ltm_top/views`: abstract LEF, Liberty timing models and SPEF at SS, TT and FF, one corner a session; with the final netlist (`6_final.v`), the GDS and `constraints/ltm_top_func.sdc` |
 | `make cases` | regenerate the golden case |
 | `make pictures` | remake the committed layout pictures from the flows' images |
 | `make reset-xcheck`, `make slvt-share-pipe`, `make trunk-share-pipe`, `make scan-flush-pipe`, `make scan-flush-top`, `make scan-flush-fails`, `make flat-timing`, `make flat-timing-fails`, `make well-taps-top`, `make well-taps-fails`, `make ir-partitions`, `make ir-partitions-fails` | the project's own checks |
