@@ -90,7 +90,7 @@ module ltm_ahb_slave (
   // drives IDLE.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= take ? PENDING : READY;
+      state <= state_t'(take ? PENDING : READY);
       access_request <= 1'b0;
     end else begin
       case (state)
