@@ -849,3 +849,23 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/12_spine_return.rst
+   * - top-views-1
+     - ltm_top
+     - ``make ltm_top-views`` of commit 19534e0 on the tree stage's database of the layout before the repairs (``LTM_TOP_VIEW_SOURCE=4_cts``, placement estimate for the wires), a trial of the script: LEF 428.49 x 373.41 um, 2,728 timing arcs in the SS model, 52 s for the three sessions
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ltm_top/13_repairs_and_views.rst
+   * - clean-4
+     - both
+     - ``make signoff`` in the main checkout with an empty build folder on a new machine, 8 threads a stage, ``SIGNOFF_ROUTE_AFTER=build/ltm_pipe/5_4_eco.odb``, started at commit 19534e0 (a66ebef and 281337c, made during the run, change no input of a stage that ran): the partition to GDS and views in 1 h 56 min and SIGNOFF PASS with every figure equal to run pipe-final-5's; the top laid out again from synthesis after the repairs of commit 3a96014 (29,561 cells): stage's global route overflow 242, setup -203.5 ps; detailed route 55 min to 0 violations; ECO round to +15.7 ps in its own view, its route -161.2 ps, the threshold swaps -83.9 ps; hand-off views; SIGNOFF FAIL (23 passed; failed: slack, clocks; open: routing, ir, lvs, electrical); the project's checks beside the sign-off
+     - ltm_pipe +4.3; ltm_top -83.9 (19 endpoints; +14.8 at ``gs_ready``)
+     - ltm_top -356.8
+     - ltm_pipe +9.1; ltm_top -7.3 at FF in both modes (11 endpoints)
+     - ltm_top 242 at the stage's route, 221 in the ECO round's
+     - ltm_pipe pass; ltm_top pass (327 of 1,634 windows)
+     - 5,964 / 9,230
+     - ltm_top/13_repairs_and_views.rst
