@@ -869,3 +869,13 @@ A dash is a figure that the stage does not give.
      - ltm_pipe pass; ltm_top pass (327 of 1,634 windows)
      - 5,964 / 9,230
      - ltm_top/13_repairs_and_views.rst
+   * - clean-4-resign
+     - ltm_top
+     - ``signoff run --only slack,clocks`` (signoff 1.6d) on run clean-4's build folder with the pending list of commit 58a431f, no ``--record``: SIGNOFF PARTIAL, open: slack, clocks, every miss under a pending row and no stale row
+     - as clean-4
+     - as clean-4
+     - as clean-4
+     - -
+     - -
+     - -
+     - ltm_top/13_repairs_and_views.rst

@@ -201,7 +201,13 @@ The project's checks (``make -k NUM_THREADS=4 ...``, beside the sign-off run):
 - ``ir-partitions`` fails: 2.656% on VSS at the top's cells (``clkbuf_0_u_blend.u_new_fifo.g_entry[6].entry_clk``)
   and 2.375% on VDD against 2.5%; the partitions' pins 0.93% and 0.80% against 2.0%.
 
-Every miss went into ``signoff/pending`` with this run's figures.
+Every miss went into ``signoff/pending`` with this run's figures (commit 58a431f). ``signoff run
+signoff/ltm_top.toml --only slack,clocks -j 8`` on the same build folder with that list, its own ``--out``, no
+``--record`` (run clean-4-resign)::
+
+    SIGNOFF PARTIAL ltm_top (not signed off): 0 passed; open: slack, clocks; not run: lock, design, ...
+
+every miss of the two items under a pending row and no stale row. The other items were not run again.
 
 Scripts of earlier rounds
 -------------------------

@@ -8,7 +8,7 @@ The design is implemented in ASAP7 at 1.06 GHz under end-of-life derates: the pa
 ![ltm_top routed](runs/ltm_top/route.png)
 
 The design is **not signed off** as a whole. The partition `ltm_pipe` is: its whole `signoff` run gives SIGNOFF PASS, first in run pipe-final-5 (runs/ltm_pipe/07_hand_eco.rst) and again, with every figure the same, in `make signoff` from an empty build folder three times (runs clean-2, clean-3 and clean-4; runs/make_signoff.rst, runs/make_signoff_3.rst, runs/ltm_top/13_repairs_and_views.rst).
-The top `ltm_top` carries the RTL repairs of commit 3a96014 (the AHB-Lite slave across a fabric reset, `gs_ready` at a core reset, the four-lane blend rate) and was laid out again from synthesis in one pass with the flow and settings of run top-final-6: run clean-4, `make signoff` from an empty build folder at commit 281337c (runs/ltm_top/13_repairs_and_views.rst). It is routed to GDS through its ECO round and the threshold-swap round, and `make ltm_top` now also writes its hand-off views (abstract LEF, Liberty and SPEF at SS, TT and FF). That layout misses timing, and its whole `signoff run --record` gave SIGNOFF FAIL (23 passed; failed: slack, clocks; open: routing, ir, lvs, electrical): setup -83.9 ps at SS on 19 endpoints (the luma curve of blend lane 0, whose path spends over 400 ps in repair buffers on long wires, then the stream inputs into `u_gs_rx`), +112.3 ps at TT, +166.4 ps at FF, output setup at `gs_ready` +14.8 ps; hold -7.3 ps at FF on 11 endpoints in both modes (+35.6 ps at SS, +11.8 ps at TT); `clocks` failed on the pending row for the clock transition, which had nothing left to match and is removed, and on port registers up to 95.7 ps from the mean (`u_gs_rx.gs_ready`); 1,634 pins over the slew limit at SS; 65 nets with short jogs on M8; static IR drop 2.656% at the top's own cells by the project's solve against 2.5% (the tool's 3.53% lumps each partition's current); the n-well item as a fault of the tool. The setup and hold misses are now pending rows with these figures (`signoff/pending`). The ECO round's own view ended at +15.7 ps of setup and -23.0 ps of hold, and the route that it makes again read -161.2 ps of setup before the threshold swaps: the gap between the round's view and its route, which was within 20 ps on the earlier layout, is the first thing to close on this one.
+The top `ltm_top` carries the RTL repairs of commit 3a96014 (the AHB-Lite slave across a fabric reset, `gs_ready` at a core reset, the four-lane blend rate) and was laid out again from synthesis in one pass with the flow and settings of run top-final-6: run clean-4, `make signoff` from an empty build folder at commit 281337c (runs/ltm_top/13_repairs_and_views.rst). It is routed to GDS through its ECO round and the threshold-swap round, and `make ltm_top` now also writes its hand-off views (abstract LEF, Liberty and SPEF at SS, TT and FF). That layout misses timing, and its whole `signoff run --record` gave SIGNOFF FAIL (23 passed; failed: slack, clocks; open: routing, ir, lvs, electrical; with the updated pending list `--only slack,clocks` gives open for both, run clean-4-resign): setup -83.9 ps at SS on 19 endpoints (the luma curve of blend lane 0, whose path spends over 400 ps in repair buffers on long wires, then the stream inputs into `u_gs_rx`), +112.3 ps at TT, +166.4 ps at FF, output setup at `gs_ready` +14.8 ps; hold -7.3 ps at FF on 11 endpoints in both modes (+35.6 ps at SS, +11.8 ps at TT); `clocks` failed on the pending row for the clock transition, which had nothing left to match and is removed, and on port registers up to 95.7 ps from the mean (`u_gs_rx.gs_ready`); 1,634 pins over the slew limit at SS; 65 nets with short jogs on M8; static IR drop 2.656% at the top's own cells by the project's solve against 2.5% (the tool's 3.53% lumps each partition's current); the n-well item as a fault of the tool. The setup and hold misses are now pending rows with these figures (`signoff/pending`). The ECO round's own view ended at +15.7 ps of setup and -23.0 ps of hold, and the route that it makes again read -161.2 ps of setup before the threshold swaps: the gap between the round's view and its route, which was within 20 ps on the earlier layout, is the first thing to close on this one.
 The layout of the RTL before the repairs (run top-final-6, commit 0aaad87, runs/ltm_top/10_threshold_swap.rst) met setup at every corner (+3.3 ps at SS) and hold in both modes (+2.0 ps at FF) with the same flow and settings; it left 1,311 slew pins, port registers 60.0 ps from the mean and 2.60% of drop open. The new netlist (29,561 cells against 29,553) placed differently: 242 overflow in the stage's global route against 173, and 77,263 cells after the ECO round against 70,559.
 The picture shows the routed top of run clean-4 (cells and M6 and M7 wires): four partitions in two rows, crossed by the pixel buses on M7, around the spine, which holds the staging memories, the blend engine and the crossing-bus stages.
 
@@ -52,7 +52,7 @@ Closed: specification, reference model, RTL of both levels, the self-checking te
 
 Open (each miss is in `signoff/pending`, the project's own under `project:` keys):
 
-- the top's sign-off (run clean-4; runs/ltm_top/13_repairs_and_views.rst): setup -83.9 ps at SS on 19 endpoints (the luma curve of blend lane 0, then the stream inputs into `u_gs_rx`) and hold -7.3 ps at FF on 11 endpoints in both modes; 1,634 pins over the slew limit at SS; port registers up to 95.7 ps from the mean (`u_gs_rx.gs_ready`, the register tree's branch to the stream receiver); 65 nets with short jogs on M8 (the detailed router takes its layers from `set_routing_layers` alone and refuses its own top layer as deprecated; with an obstruction on M8 it did not converge, run top-ecodr-1); a static drop of 2.656% at the top's own cells (`make ir-partitions`) against 2.5%; and -83.9 ps of flat setup and -7.3 ps of flat hold, all inside the top or from it into a partition (`make flat-timing`). The ECO round's own view ended at +15.7 ps of setup and its route read -161.2 ps before the threshold swaps (-83.9 ps after): on this layout the round's estimate of its new buffers' wires and the routed wires differ by far more than on the earlier one;
+- the top's sign-off (run clean-4; runs/ltm_top/13_repairs_and_views.rst): setup -83.9 ps at SS on 19 endpoints (the luma curve of blend lane 0, then the stream inputs into `u_gs_rx`) and hold -7.3 ps at FF on 11 endpoints in both modes; 1,634 pins over the slew limit at SS; port registers up to 95.7 ps from the mean (`u_gs_rx.gs_ready` at 675.3 ps against a mean of 579.7 ps at SS); 65 nets with short jogs on M8 (the detailed router takes its layers from `set_routing_layers` alone and refuses its own top layer as deprecated; with an obstruction on M8 it did not converge, run top-ecodr-1); a static drop of 2.656% at the top's own cells (`make ir-partitions`) against 2.5%; and -83.9 ps of flat setup and -7.3 ps of flat hold, all inside the top or from it into a partition (`make flat-timing`). The ECO round's own view ended at +15.7 ps of setup and its route read -161.2 ps before the threshold swaps (-83.9 ps after): on this layout the round's estimate of its new buffers' wires and the routed wires differ by far more than on the earlier one;
 - the partition's trunk share of 85.7% (runs/ltm_pipe/05_rebuild_ir_and_slew.rst);
 - the top's global route leaves overflow: 242 in the stage's route (M6 201, M7 37) and 221 in the ECO round's route from scratch (run clean-4); on the layout before the repairs 173 and 158 (run clean-3); the 108 um spine did not remove it (runs top-spine-2 to top-spine-6), and pixel ports spread along the edge with M7 at its whole capacity left none (scratch run top-pins-1, not committed);
 - the pixel crossings: the worst slew pins are the ends of pixel crossings over the partitions (478.0 ps at `u_pipe2/pix_in_rgb[13]`, run clean-4); on the layout before the repairs 236 of the 416 crossing nets were over 80 ps at SS, every one routed more than 80 um over its half-perimeter and 44 of the 154 routed straight, those with wires close beside them (run top-cross-1, DR9);
@@ -71,7 +71,7 @@ The gate-level failure of the stress test on the top's final netlist in run top-
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bench at 2, 3 and 4 blend lanes (`make bench-lanes`), the partition flow through global placement with its checks, `signoff run --early` at both levels |
 | `make bench-lanes` | the bench's `workload` and `blend_step` runs at BLEND_LANES = 2, 3 and 4, each on its own copy of the package (sign-off's bench runs the package as built), with the blend-time bound among their checks |
-| `make signoff` | both levels from their sources to GDS, whole `signoff run` of each with `--record`, then the project's checks, at a fixed thread count (8); the top's stages run beside the partition's (on its early views) and both detailed routes may run at once (about 45 GB at the peak in run clean-2, the top's sessions first in line for the kernel's out-of-memory stop); `SIGNOFF_ROUTE_AFTER=build/ltm_pipe/6_final.odb` runs them one after the other |
+| `make signoff` | both levels from their sources to GDS, whole `signoff run` of each with `--record`, then the project's checks, at a fixed thread count (8); the top's stages run beside the partition's (on its early views) and both detailed routes may run at once (about 45 GB at the peak in run clean-2, the top's sessions first in line for the kernel's out-of-memory stop); `SIGNOFF_ROUTE_AFTER=build/ltm_pipe/6_final.odb` runs them one after the other, and `SIGNOFF_ROUTE_AFTER=build/ltm_pipe/5_4_eco.odb` makes the top's route wait only for the partition's last route (run clean-4: the top's route peaked at 26.6 GB beside the partition's sign-off) |
 | `make ltm_pipe` | partition flow to GDS, hand-off views (`ltm_pipe-views`), summaries, scan flush and pictures |
 | `make ltm_pipe-views-early` | the partition's early views from its clock tree, on which the top is built |
 | `make ltm_top` | top flow to GDS: floorplan, placement, stitch, tree, global and detailed route on the early views; ECO round, threshold-swap round on the routed database (`ltm_top-eco-swap`), final database and GDS on the final views (`LTM_TOP_FINAL_FROM=5_2_route` finalizes without the ECO rounds); hand-off views (`ltm_top-views`) |
