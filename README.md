@@ -24,7 +24,7 @@ Figures name the run that made them; the commit is the one that added the run re
 | Placed slack within 5% of the period | -47 ps | met | met | as above |
 | Fabric clock 2.0 ns | slack >= 0 | | placed +536.0 ps | top-place-4 |
 | Pixel latency | 20 cycles | 19 | 19 (pass-through) | bench `workload` |
-| Grid update cycles x blend lanes | 3,200 | 3,126 x 1, from a grid's last beat to its swap interrupt, in vertical blanking | | bench `workload` |
+| Grid update cycles x blend lanes | 3,200 at 1 and 2 lanes | 3,126 x 1, from a grid's last beat to its swap interrupt, in vertical blanking; over 3,200 at 3 and 4 lanes, where the fill, commit, preload and interrupt cycles do not shrink with the lanes | | bench `workload` |
 | Cells (specification's estimate) | 26,000 / 17,000 | 36,623 synthesized | 29,561 synthesized, one lane; 77,263 routed | clean-2 to clean-4; clean-4 |
 | SLVT share of cells | 32% | 20.3% on the final layout | 6.1% on the final layout | `make slvt-share-pipe` (clean-2 to clean-4), `slvt-share-top` (clean-4) |
 | Hold, FF, end-of-life derates | slack >= 0 | sign-off +9.1 ps at FF (+25.9 ps at SS, +17.9 ps at TT) | sign-off, both modes: -7.3 ps at FF (11 endpoints), open; +35.6 ps at SS, +11.8 ps at TT; flat -7.3 ps at FF | pipe-final-5, clean-2 to clean-4; clean-4 |
