@@ -54,7 +54,10 @@ proc trunk_layers {} {
 # to M6 over their area.
 proc route_layers {} {
   set_routing_layers -signal M2-M8 -clock M6-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  # M7 at its whole capacity: with the flow's 0.25 the pixel crossings' guides ran a median 25.6 um over their
+  # half-perimeter, 68 of them over 80 um, and with none 12.6 um and one (run top-grt-m7-1)
+  set_global_routing_layer_adjustment M2-M6 0.25
+  set_global_routing_layer_adjustment M7 0.0
   set_global_routing_layer_adjustment M8 1.0
   # The partition's blockage starts 1.08 um inside its outline. Closed only over the outline, the strips left
   # open at the die's edges drew 75 pixel crossings down them on M2 to M4 (up to 261 um, run top-route-2),

@@ -114,6 +114,43 @@ set stage_width 8.0
 fence xbus_west [expr {$die_width / 3}] $stage_width [expr {$spine_bottom + 1}] [expr {$spine_top - 1}] $west_stage
 fence xbus_east [expr {2 * $die_width / 3}] $stage_width [expr {$spine_bottom + 1}] [expr {$spine_top - 1}] $east_stage
 
+# Curve knots
+# The register file's knots and the blend engine's copies of them (153 bits each for the motion and the luma
+# curve) were placed beside the register file, west of the staging memories, and the curves' segment multiplexers
+# with them, so that the luma curve of blend lane 0 ran across the memory row and back: its worst path (run
+# clean-4) spent 255 ps in buffers from the lane's magnitude register to the multiplexer and 167 ps in wire
+# buffers between the channel and the curve, and missed setup by 83.9 ps. Each curve's knots and copies stand in a
+# fence beside the crossing-bus stage, east of the memories and next to the curves, so that only the register
+# file's write data, selects and read-back cross the memory row.
+proc fence_cells {name x_low x_high y_low y_high patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count != 306} {
+    error "$name: $count knot registers, expected 306"
+  }
+  puts [format "%s: %d cells in %.1f x %.1f um" $name $count [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+}
+set knot_west [expr {$die_width / 3 + $stage_width / 2 + 1.0}]
+set knot_east [expr {$knot_west + 10.0}]
+set spine_span [expr {$spine_top - $spine_bottom}]
+fence_cells knots_luma $knot_west $knot_east [expr {$spine_bottom + 0.13 * $spine_span}] \
+  [expr {$spine_bottom + 0.43 * $spine_span}] {u_regfile.luma_knots* u_blend.luma_copy*}
+fence_cells knots_motion $knot_west $knot_east [expr {$spine_bottom + 0.55 * $spine_span}] \
+  [expr {$spine_bottom + 0.85 * $spine_span}] {u_regfile.motion_knots* u_blend.motion_copy*}
+
 # ports
 # Pixel ports stand on the north and south edges over the partition pins they feed, the grid stream, AHB and the
 # west end of the crossing bus on the west edge of the spine, and the east end of the crossing bus opposite.
@@ -140,21 +177,44 @@ proc ports_of {inst pattern} {
   }
   return $names
 }
+# Each column's pixel ports stand on M7 in the order of the partition pins they feed, five M7 tracks apart, over a
+# span centred on those pins, so that the crossings run side by side without crossing each other. With place_pins
+# inside the pins' span plus 8 um (run top-final-6), the stage's global route left 173 overflow and the crossings'
+# guides ran a median 25.6 um over their half-perimeter; placed in order, with M7 at its whole capacity in the
+# global route, the route of the same netlist left none (run top-pins-1).
+set m7_pitch 0.064
+set m7_offset 0.016
+set port_pitch [expr {5 * $m7_pitch}]
+set port_length 0.2
 foreach column {west east} pipes {{0 2} {1 3}} {
   foreach {edge pattern} {top pix_in_* bottom pix_out_*} {
-    set low 1e9
-    set high -1e9
-    set names {}
+    set order {}
     foreach index $pipes {
-      set inst [$block findInst u_pipe$index]
-      lassign [pin_span $inst $pattern] span_low span_high
-      set low [expr {min($low, $span_low)}]
-      set high [expr {max($high, $span_high)}]
-      lappend names {*}[ports_of $inst $pattern]
+      foreach iterm [[$block findInst u_pipe$index] getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+        foreach bterm [[$iterm getNet] getBTerms] {
+          lappend order [list $x [$bterm getName]]
+        }
+      }
     }
-    set margin 8.0
-    set_io_pin_constraint -pin_names $names \
-      -region $edge:[expr {max(1.0, $low - $margin)}]-[expr {min($die_width - 1.0, $high + $margin)}]
+    set order [lsort -real -index 0 $order]
+    set middle [expr {([lindex $order 0 0] + [lindex $order end 0]) / 2}]
+    set start [expr {$middle - ([llength $order] - 1) * $port_pitch / 2}]
+    set start [expr {$m7_offset + round(($start - $m7_offset) / $m7_pitch) * $m7_pitch}]
+    if {$start < 1.0 || $start + [llength $order] * $port_pitch > $die_width - 1.0} {
+      error "$column $edge: [llength $order] pixel ports from x = $start um leave the die"
+    }
+    set y [expr {$edge eq "top" ? $die_height - $port_length / 2 : $port_length / 2}]
+    set i 0
+    foreach entry $order {
+      place_pin -pin_name [lindex $entry 1] -layer M7 -location [list [expr {$start + $i * $port_pitch}] $y] \
+        -pin_size [list 0.032 $port_length]
+      incr i
+    }
+    puts [format "%s %s: %d pixel ports from x = %.3f um over pins at %.1f to %.1f um" $column $edge \
+      [llength $order] $start [lindex $order 0 0] [lindex $order end 0]]
   }
 }
 

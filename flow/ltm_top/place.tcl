@@ -132,7 +132,14 @@ puts "pixel crossings: [llength [get_ports {pix_in_* pix_out_*}]] port buffers, 
 
 # At 0.60 the logic gathered in the middle of the spine (84% in 20 um squares after routing, against under 25%
 # in most of it), and the ECO's hold buffers found no site there.
+# The timing-driven placement's own buffering stopped on the scan enable's net once the curve knots stood in
+# their fences (RSZ-2008, 'wire step options empty' at its port buffer), so that net is kept from it there;
+# repair_design buffers it after the placement.
+set scan_enable_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_enable_net [get_nets -of_objects [get_pins [$scan_enable_buffer getName]/Y]]
+set_dont_touch $scan_enable_net
 global_placement -timing_driven -density 0.45
+unset_dont_touch $scan_enable_net
 
 estimate_parasitics -placement
 repair_design
