@@ -411,16 +411,7 @@ if {$offset_stages} {
   refresh_parasitics
 }
 
-# Clock pins at the end of a long wire
-# After the round of run clean-2, ten register clock pins were over the 60 ps limit at TT: 186.1 ps at
-# u_ahb_slave.u_core_sync.stage1[1], which the tree tied to a mid-level net of fabric_clk 72 um from its driver,
-# and up to 105.6 ps on leaf nets of the register tree. Each register clock pin over clock_sink_slew at the slow
-# corner on the first route's wires gets a buffer of its own, halfway between its net's driver and the pin, or
-# beside the pin where halfway lies in a partition or a memory or within 3 um of one: in run top-final-2 the buffer
-# for u_ahb_slave.u_core_sync.stage1[1] stood in the 12 um channel between two staging memories, and its wire to
-# the pin ran 45 um down the channel and back up on M3, at 79.7 ps at TT. The limit is under the sign-off's, since
-# the round routes every net again.
-set clock_sink_slew 40.0
+# whether a point lies in a partition or a memory, or within halo of one
 proc in_macro {x y {halo 0}} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -432,6 +423,141 @@ proc in_macro {x y {halo 0}} {
   }
   return 0
 }
+
+# Port registers' clocks
+# The port budgets are referred to the mean clock arrival of the top's registers, and sign-off holds each register
+# on a port path to within 5% of the period of that mean. On run top-knots-1's global route the grid stream's
+# control registers (u_gs_rx.first, .open, .beat, .gs_ready), east of the third staging memory, shared a leaf net
+# with registers west of the second: its buffer stood in the channel between the first two memories, 72 um west of
+# its parent's buffer, and their clock ran 41 um back east over the memories, 95.8 ps after the mean at SS; the
+# input gs_first then missed hold by 41.6 ps at FF. A core_clk port register whose clock comes more than
+# port_tolerance after the mean, on a leaf net whose buffer stands more than port_leaf_distance from it, is taken
+# off that net with every other register of the net as far from its buffer, and given a buffer of its own beside
+# them, fed from the leaf buffer's own input. A port register that comes more than port_tolerance before the mean
+# takes one buffer in front of its clock pin.
+set port_tolerance 30.0
+set port_leaf_distance 20.0
+set core_register_set [dict create]
+foreach pin $core_registers {
+  dict set core_register_set $pin 1
+}
+proc core_port_registers {} {
+  set found [dict create]
+  foreach query [list [list -from [all_inputs -no_clocks] -endpoint_path_count 1] \
+      [list -to [all_outputs] -endpoint_path_count 50 -unique_paths_to_endpoint]] {
+    foreach path [find_timing_paths {*}$query -path_delay max -group_path_count 100000] {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[$pin is_top_level_port]} continue
+        set clock_pin [regsub {/[^/]+$} [get_full_name $pin] /CLK]
+        if {[dict exists $::core_register_set $clock_pin]} {
+          dict set found $clock_pin 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+proc report_port_registers {label pins} {
+  set mean [mean_arrival $::core_registers]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set off [expr {[get_property [get_pins $pin] arrival_max_rise] - $mean}]
+    if {abs($off) > abs($worst)} {
+      set worst $off
+      set worst_pin $pin
+    }
+  }
+  puts [format "eco: port registers %s: %d, furthest %+.1f ps from the mean of %.1f ps (%s)" $label [llength $pins] \
+    $worst $mean $worst_pin]
+  return $mean
+}
+set port_pins [core_port_registers]
+set mean [report_port_registers "before" $port_pins]
+set late_leaves [dict create]
+set early_pins {}
+foreach pin $port_pins {
+  set off [expr {[get_property [get_pins $pin] arrival_max_rise] - $mean}]
+  if {$off < -$port_tolerance} {
+    lappend early_pins $pin
+    continue
+  }
+  if {$off <= $port_tolerance} continue
+  set iterm [$block findITerm $pin]
+  set leaf [$iterm getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] dx dy
+  lassign [[$iterm getInst] getLocation] x y
+  if {abs($x - $dx) + abs($y - $dy) > $port_leaf_distance * $dbu} {
+    dict set late_leaves [$leaf getName] 1
+  }
+}
+set port_leaf_buffers 0
+foreach leaf_name [dict keys $late_leaves] {
+  set leaf [$block findNet $leaf_name]
+  set driver [[$leaf getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  lassign [$driver getLocation] dx dy
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load [$leaf getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $port_leaf_distance * $dbu} {
+      lappend far $load
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  if {[in_macro $x $y [expr {3 * $dbu}]]} {
+    lassign [[[lindex $far 0] getInst] getLocation] x y
+  }
+  set name clock_port_leaf_$port_leaf_buffers
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach load $far {
+    $load disconnect
+    $load connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::changed_nets $leaf_name [$parent getName] $name
+  puts [format "eco: %d registers of %s, over %.0f um from its buffer, take %s at %.1f %.1f um from %s" \
+    [llength $far] $leaf_name $port_leaf_distance $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [$parent getName]]
+  incr port_leaf_buffers
+}
+foreach pin $early_pins {
+  lassign [[[$block findITerm $pin] getInst] getLocation] x y
+  lappend ::changed_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  set buffer [get_full_name [insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_port_delay -net_name clock_port_delay]]
+  puts "eco: $pin takes $buffer in front of its clock"
+}
+puts "eco: [expr {$port_leaf_buffers + [llength $early_pins]}] port register clock buffers"
+if {$port_leaf_buffers || [llength $early_pins]} {
+  refresh_parasitics
+  report_port_registers "after (new nets unextracted)" $port_pins
+}
+
+# Clock pins at the end of a long wire
+# After the round of run clean-2, ten register clock pins were over the 60 ps limit at TT: 186.1 ps at
+# u_ahb_slave.u_core_sync.stage1[1], which the tree tied to a mid-level net of fabric_clk 72 um from its driver,
+# and up to 105.6 ps on leaf nets of the register tree. Each register clock pin over clock_sink_slew at the slow
+# corner on the first route's wires gets a buffer of its own, halfway between its net's driver and the pin, or
+# beside the pin where halfway lies in a partition or a memory or within 3 um of one: in run top-final-2 the buffer
+# for u_ahb_slave.u_core_sync.stage1[1] stood in the 12 um channel between two staging memories, and its wire to
+# the pin ran 45 um down the channel and back up on M3, at 79.7 ps at TT. The limit is under the sign-off's, since
+# the round routes every net again.
+set clock_sink_slew 40.0
 # the pins are listed first: a changed net is estimated again from its placement, which would hide the others
 set slow_sinks {}
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
