@@ -1,6 +1,6 @@
 source flow/ltm_top/setup.tcl
 # the last ECO round's database, or the routed one for a pass without the ECO rounds
-set source [expr {[info exists ::env(LTM_TOP_FINAL_FROM)] ? $::env(LTM_TOP_FINAL_FROM) : "5_4_eco"}]
+set source [expr {[info exists ::env(LTM_TOP_FINAL_FROM)] ? $::env(LTM_TOP_FINAL_FROM) : "5_5_eco"}]
 read_db $build/$source.odb
 
 # every row is filled before routing, in route.tcl and the ECO

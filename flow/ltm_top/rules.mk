@@ -56,7 +56,7 @@ endef
 
 .PHONY: ltm_top ltm_top-synth ltm_top-floorplan ltm_top-tapcell ltm_top-pdn ltm_top-scan ltm_top-place \
   ltm_top-report ltm_top-route-estimate ltm_top-lanes ltm_top-stitch ltm_top-stitch-route-estimate \
-  ltm_top-cts ltm_top-grt ltm_top-route ltm_top-eco ltm_top-eco-swap ltm_top-final ltm_top-gds ltm_top-summary \
+  ltm_top-cts ltm_top-grt ltm_top-route ltm_top-eco ltm_top-eco-swap ltm_top-eco-hold ltm_top-final ltm_top-gds ltm_top-summary \
   ltm_top-views FORCE
 
 ltm_top: ltm_top-gds ltm_top-summary ltm_top-image ltm_top-views
@@ -73,6 +73,7 @@ ltm_top-grt: $(LTM_TOP_BUILD)/5_1_grt.odb
 ltm_top-route: $(LTM_TOP_BUILD)/5_2_route.odb
 ltm_top-eco: $(LTM_TOP_BUILD)/5_3_eco.odb
 ltm_top-eco-swap: $(LTM_TOP_BUILD)/5_4_eco.odb
+ltm_top-eco-hold: $(LTM_TOP_BUILD)/5_5_eco.odb
 ltm_top-final: $(LTM_TOP_BUILD)/6_final.odb
 ltm_top-gds: $(LTM_TOP_BUILD)/6_final.gds
 ltm_top-summary: $(foreach stage,4_cts 5_1_grt 6_final,$(foreach corner,SS FF,$(LTM_TOP_BUILD)/reports/summary_$(stage)_$(corner).rpt))
@@ -145,8 +146,16 @@ $(LTM_TOP_BUILD)/5_4_eco.odb: $(LTM_TOP_BUILD)/stamps/5_4_eco
 	    > $(LTM_TOP_BUILD)/logs/5_4_eco_$$step.log 2>&1 || { tail -30 $(LTM_TOP_BUILD)/logs/5_4_eco_$$step.log; exit 1; }; \
 	done
 
+# Hold buffers on the routed database where the swaps leave hold misses, the global and detailed routes
+# taken incrementally; with no miss the database is written unchanged.
+$(LTM_TOP_BUILD)/stamps/5_5_eco: $(LTM_TOP_BUILD)/5_4_eco.odb $(LTM_TOP_BUILD)/spef/5_3_eco.spef \
+    flow/ltm_top/eco_hold.tcl flow/ltm_top/corners.tcl $(LTM_TOP_TIMING) $(LTM_TOP_FINAL_LIBS) FORCE
+	@$(LTM_TOP_STAMP)
+$(LTM_TOP_BUILD)/5_5_eco.odb: $(LTM_TOP_BUILD)/stamps/5_5_eco
+	$(call ltm_top_final_stage,eco_hold,5_5_eco)
+
 # LTM_TOP_FINAL_FROM = 5_2_route finalizes the routed database without the ECO rounds, for a first pass
-LTM_TOP_FINAL_FROM ?= 5_4_eco
+LTM_TOP_FINAL_FROM ?= 5_5_eco
 $(LTM_TOP_BUILD)/stamps/6_final: $(LTM_TOP_BUILD)/$(LTM_TOP_FINAL_FROM).odb flow/ltm_top/final.tcl FORCE
 	@$(LTM_TOP_STAMP)
 $(LTM_TOP_BUILD)/6_final.odb $(LTM_TOP_BUILD)/6_final.def $(LTM_TOP_BUILD)/6_final.v &: $(LTM_TOP_BUILD)/stamps/6_final

@@ -1,0 +1,158 @@
+# Hold buffers on the routed database, for the hold misses that the threshold swaps leave.
+# The swaps change no wire; on run top-knots-1 they left hold at -5.1 ps at FF on two register-file copies
+# (u_regfile.cfg_step_x[32] and [40], from u_regfile.step_x[2][0] and [2][8], whose cells were all RVT by
+# then), with no slower threshold left on their paths. Each function-mode endpoint under hold_target at the
+# fast corner takes a delay buffer in front of its data pin, where its setup slack at the slow corner keeps
+# setup_room after the buffer; only the new buffers move in the legalization, and the global and detailed
+# routers take the changed nets incrementally over the routed wires. With no miss the database is written
+# unchanged.
+source flow/ltm_top/corners.tcl
+load_slow_fast $build/5_4_eco.odb
+
+set reports $build/reports
+set spef $build/spef/5_3_eco.spef
+# placement estimates first and the routed wires over them, so that a net that the buffers change is estimated
+# again from its placement (as in the ECO round)
+proc apply_spef {spef} {
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+read_built_constraints [list apply_spef $spef]
+
+set hold_target 4.0
+set setup_room 10.0
+set buffer_cell BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc report_slacks {label} {
+  puts [format "eco_hold: %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+report_slacks "before"
+
+# endpoints under the target, the worst first
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target -sort_by_slack -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port]} {
+    error "eco_hold: output [get_full_name $pin] misses hold; a buffer in front of a port is not this stage's"
+  }
+  lappend endpoints [get_full_name $pin]
+}
+puts "eco_hold: [llength $endpoints] endpoints under $hold_target ps of hold"
+
+set fill {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+proc unroute {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+if {[llength $endpoints]} {
+  # the incremental global route follows the edits from here on
+  route_layers
+  remove_fillers
+  global_route -start_incremental
+  # the routed wires read again ahead of the first buffer: without it insert_buffer stopped on an inconsistent
+  # parasitics state (EST-0104), as it did in the ECO round after its own swaps
+  read_built_constraints [list apply_spef $spef]
+
+  set placed [dict create]
+  foreach name [lsort -unique $endpoints] {
+    set pin [get_pins $name]
+    set hold_before [get_property $pin slack_min]
+    set setup_before [get_property $pin slack_max]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name hold_eco -net_name hold_eco]
+    set hold_after [get_property $pin slack_min]
+    set setup_after [get_property $pin slack_max]
+    puts [format "eco_hold: %s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps, %s" $name $hold_before $hold_after \
+      $setup_before $setup_after [get_full_name $buffer]]
+    if {$setup_after < $setup_room} {
+      error [format "eco_hold: %s keeps %.1f ps of setup after its buffer, under %.1f ps" $name $setup_after \
+        $setup_room]
+    }
+    dict set placed [get_full_name $buffer] 1
+  }
+  puts "eco_hold: [dict size $placed] hold buffers"
+  report_slacks "after the buffers, the new nets unextracted"
+  if {[worst_slack -min] < 0} {
+    error "eco_hold: hold still missed in the stage's own view"
+  }
+
+  # a buffer inside a fence joins it, as in the ECO round
+  foreach name [dict keys $placed] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          [$block findGroup [$region getName]] addInst $inst
+          puts "eco_hold: $name joins the fence [$region getName]"
+        }
+      }
+    }
+  }
+  # every other cell stays where it was routed
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} continue
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name value} $status {
+    [$block findInst $name] setPlacementStatus $value
+  }
+  # the nets whose pins the buffers changed
+  set unrouted 0
+  foreach name [dict keys $placed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      incr unrouted [unroute [$iterm getNet]]
+    }
+  }
+  puts "eco_hold: $unrouted nets unrouted"
+  global_route -end_incremental -congestion_report_file $reports/eco_hold_congestion.rpt
+  filler_placement -prefix FILL_ $fill
+  global_connect
+  check_placement -verbose
+
+  # layers as in the ECO round's route; a pin left without access has its cell's nets unrouted too
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_hold_drc.rpt \
+        -droute_end_iter 64 -verbose 1]}]} {
+      break
+    }
+    if {$attempt == 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
+      error "eco_hold: detailed routing failed"
+    }
+    foreach iterm [[$block findInst [regsub {/[^/]+$} $pin {}]] getITerms] {
+      unroute [$iterm getNet]
+    }
+    puts "eco_hold: $pin had no access; its cell's nets unrouted"
+  }
+}
+# A Verilog netlist cannot hold a net and a cell of one name: the ECO round's port-register step (commit
+# 05376a6) gave its new leaf buffer's net the buffer's own name (clock_port_leaf_0 on run top-knots-1), and
+# sign-off's netlist reader stopped on it. Such a net takes the suffix _net.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "eco_hold: net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
+write_db $build/5_5_eco.odb
