@@ -879,3 +879,53 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/13_repairs_and_views.rst
+   * - top-pins-2
+     - ltm_top
+     - pixel ports in the order of their partition pins on M7 and M7 at its whole capacity, on the present netlist (scratch clone of commit c2078c7 with the change, 3 threads, stage scripts run by hand): floorplan to the stage's global route
+     - +22.4 (placement); -104.4 (global route)
+     - -3,677 (global route)
+     - -61.4 (global route, SS)
+     - 0
+     - -
+     - 7,615 (global route)
+     - ltm_top/14_knots_and_ports.rst
+   * - top-knots-2
+     - ltm_top
+     - curve knots and copies in fences beside the west crossing-bus stage, pixel ports as placed by the flow before (scratch clone, 3 threads, stage scripts run by hand): stopped in the tree's repair on DPL-0036 (detailed placement failed)
+     - -167.3 (placement); -197.6 in the tree's repair
+     - -1,622 (placement)
+     - -
+     - -
+     - -
+     - -
+     - ltm_top/14_knots_and_ports.rst
+   * - top-ecotest-1
+     - ltm_top
+     - the ECO round's new port-register step alone on run clean-4's routed database (scratch build folder, the round stopped after the step): port registers +75.1 ps to at most +14.9 ps from the mean, the new nets on their placement estimate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ltm_top/14_knots_and_ports.rst
+   * - top-knots-1
+     - ltm_top
+     - the top laid out again from the floorplan on run clean-4's netlist and partition (main checkout, 8 threads a stage, commits 8be5a50 to 1c499df): curve knots fenced beside the curves, pixel ports in order on M7, M7 whole in the global route, port registers' clocks balanced in the ECO round, hold buffers on the routed database; stage's global route overflow 0 and -56.1 ps; detailed route 0 violations; ECO round +15.1 ps in its own view, its route -65.2 ps, swaps +3.4 ps; 26 hold buffers with an incremental route; whole sign-off: SIGNOFF FAIL (22 passed; failed: drc, slack; open: routing, ir, lvs, clocks, electrical), slack failing only on two stale pending rows
+     - +3.4 (SS), +147.4 (TT), +205.2 (FF)
+     - 0
+     - +4.4 at FF in both modes
+     - 0 at the stage's route, 197 in the ECO round's
+     - one M8 spacing marker (327 of 1,634 windows)
+     - 8,808
+     - ltm_top/14_knots_and_ports.rst
+   * - top-knots-1-resign
+     - ltm_top
+     - ``signoff run --only slack`` (signoff 1.6d) on run top-knots-1's build folder with the pending rows of run clean-4's setup and hold misses removed, no ``--record``: PASS, 42 of 42 items
+     - +3.4
+     - 0
+     - +4.4
+     - -
+     - -
+     - -
+     - ltm_top/14_knots_and_ports.rst
