@@ -921,7 +921,7 @@ A dash is a figure that the stage does not give.
      - ltm_top/14_knots_and_ports.rst
    * - top-knots-1-resign
      - ltm_top
-     - ``signoff run --only slack`` (signoff 1.6d) on run top-knots-1's build folder with the pending rows of run clean-4's setup and hold misses removed, no ``--record``: PASS, 42 of 42 items
+     - ``signoff run --only slack`` (signoff 1.6d) on run top-knots-1's build folder with the pending rows of run clean-4's setup and hold misses removed, no ``--record``: PASS, 42 of 42 items; then ``--only clocks,electrical,routing`` with the updated rows: open for all three, every miss under a row and no stale row
      - +3.4
      - 0
      - +4.4

@@ -163,7 +163,8 @@ Sign-off of run top-knots-1 (``signoff run signoff/ltm_top.toml --record -j 8``,
 - ``slack``: setup +3.4 ps at SS, +147.4 ps at TT, +205.2 ps at FF; hold +4.4 ps at FF, +16.7 ps at TT, +26.5 ps at
   SS, the same in shift mode; the item failed only on the two pending rows of run clean-4's setup and hold misses,
   which had nothing left to match. Run top-knots-1-resign, ``signoff run --only slack`` with those rows removed:
-  PASS, 42 of 42 items.
+  PASS, 42 of 42 items; then ``--only clocks,electrical,routing`` with the updated rows: open for all three, every
+  miss under a row and no stale row.
 - ``clocks``: port skew 56.2 ps at SS, 55.0 ps at TT, 55.2 ps at FF (1 of 132 port registers,
   ``u_gs_rx.gs_ready``) against 47.15 ps, under its pending row.
 - ``electrical``: 1,764 pins over the slew limit at SS, 700 at TT, 431 at FF; worst ``place38732/A`` 219.9 ps. Of the

@@ -60,7 +60,7 @@ Open (each miss is in `signoff/pending`, the project's own under `project:` keys
 - the ECO round's global route leaves 197 overflow (M6 186, over the staging memories; 158 on the layout before the repairs); the stage's own global route leaves none;
 - the partition's trunk share of 85.7% (runs/ltm_pipe/05_rebuild_ir_and_slew.rst);
 - the size estimates;
-- the extraction rules of both flows go by dates, and a SPEF carries the date it was written: on a new checkout `make` extracts a routed stage again, and the new date line changes the stamps of the stages after it. In this session the partition's ECO round started again for that reason; it was stopped, and the build folder's dates were put back in their order by hand.
+- the extraction rules of both flows go by dates, and a SPEF carries the date it was written: on a new checkout `make` extracts a routed stage again, and the new date line changes the stamps of the stages after it. For run top-knots-1 the partition's ECO round started again for that reason; it was stopped, and the build folder's dates were put back in their order by hand.
 
 One of the top's `signoff` items is open as a fault of the tool, with a check of the project's own standing in (the row starting 'tool:' in `signoff/pending`), and a second item's figure is wrong in kind as well as missed. Both were tried again with signoff 1.6d on run top-knots-1 and gave the same results as on every layout before:
 
