@@ -518,7 +518,9 @@ foreach leaf_name [dict keys $late_leaves] {
   }
   set name clock_port_leaf_$port_leaf_buffers
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  # the net may not bear the cell's name: a Verilog netlist cannot hold both, and the extraction's pin names
+  # (clock_port_leaf_0:74) then read as pins of the cell
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
@@ -528,7 +530,7 @@ foreach leaf_name [dict keys $late_leaves] {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend ::changed_nets $leaf_name [$parent getName] $name
+  lappend ::changed_nets $leaf_name [$parent getName] [$net getName]
   puts [format "eco: %d registers of %s, over %.0f um from its buffer, take %s at %.1f %.1f um from %s" \
     [llength $far] $leaf_name $port_leaf_distance $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
     [$parent getName]]
@@ -765,7 +767,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $unrouted nets unrouted"
 pin_access
-global_route -congestion_iterations 20 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
+# With 20 overflow passes, as the stage's own route, the round's route of run top-knots-1 ended at 197 overflow
+# (M6 186, over the staging memories), and its detailed route then put short jogs on M8 on 94 nets, one of them
+# an M8 spacing marker at sign-off. The same global route on that round's database with 60 passes ended at no
+# overflow after 25 of them and 905,382 um of wire against 912,972 um (scratch run top-eco-grt60-1).
+global_route -congestion_iterations 60 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
 
 filler_placement -prefix FILL_ $fill
 global_connect

@@ -10,17 +10,12 @@
 # changed nets incrementally over the routed wires. The session ends in shift mode: an input delay given with a
 # reference pin cannot be taken off again.
 source flow/ltm_top/corners.tcl
+source flow/ltm_top/eco_post.tcl
 load_slow_fast $build/5_4_eco.odb
 
 set reports $build/reports
-set spef $build/spef/5_3_eco.spef
-# placement estimates first and the routed wires over them, so that a net that the buffers change is estimated
-# again from its placement (as in the ECO round)
-proc apply_spef {spef} {
-  estimate_parasitics -placement
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
+# the slew stage's route, which the swaps left as it was
+set spef $build/spef/5_3_slew.spef
 read_built_constraints [list apply_spef $spef]
 
 set hold_target 4.0
@@ -48,19 +43,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_target -sort_by
 }
 puts "eco_hold: [llength $endpoints] endpoints under $hold_target ps of hold"
 
-set fill {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill ${cell}_ASAP7_75t_$vt
-  }
-}
-proc unroute {net} {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
+set fill [fill_cells]
 
 # a delay buffer in front of each pin, beside its register or beside the driver of a partition pin's net
 proc buffer_endpoints {names mode} {
@@ -135,64 +118,22 @@ if {[dict size $placed] == 0} {
   filler_placement -prefix FILL_ $fill
   global_connect
 } else {
-  # a buffer inside a fence joins it, as in the ECO round
-  foreach name [dict keys $placed] {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          [$block findGroup [$region getName]] addInst $inst
-          puts "eco_hold: $name joins the fence [$region getName]"
-        }
-      }
-    }
-  }
-  # every other cell stays where it was routed
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} continue
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {name value} $status {
-    [$block findInst $name] setPlacementStatus $value
-  }
+  legalize_changed eco_hold [dict keys $placed]
   # the nets whose pins the buffers changed
-  set unrouted 0
-  foreach name [dict keys $placed] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      incr unrouted [unroute [$iterm getNet]]
-    }
-  }
+  set unrouted [unroute_cells [dict keys $placed]]
   puts "eco_hold: $unrouted nets unrouted"
   global_route -end_incremental -congestion_report_file $reports/eco_hold_congestion.rpt
   filler_placement -prefix FILL_ $fill
   global_connect
   check_placement -verbose
 
-  # layers as in the ECO round's route; a pin left without access has its cell's nets unrouted too
-  set_routing_layers -signal M2-M7 -clock M6-M7
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_hold_drc.rpt \
-        -droute_end_iter 64 -verbose 1]}]} {
-      break
-    }
-    if {$attempt == 8 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
-      error "eco_hold: detailed routing failed"
-    }
-    foreach iterm [[$block findInst [regsub {/[^/]+$} $pin {}]] getITerms] {
-      unroute [$iterm getNet]
-    }
-    puts "eco_hold: $pin had no access; its cell's nets unrouted"
-  }
+  drop_m8_guides eco_hold
+  route_detailed eco_hold $reports/eco_hold_drc.rpt
 }
-# A Verilog netlist cannot hold a net and a cell of one name: the ECO round's port-register step (commit
-# 05376a6) gave its new leaf buffer's net the buffer's own name (clock_port_leaf_0 on run top-knots-1), and
-# sign-off's netlist reader stopped on it. Such a net takes the suffix _net.
+# A Verilog netlist cannot hold a net and a cell of one name, and sign-off's netlist reader stops on it
+# (clock_port_leaf_0 on run top-knots-1, from the ECO round's port-register step before it named its nets
+# apart). insert_buffer in this session gives each new net its buffer's name, so such a net takes the suffix
+# _net.
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     puts "eco_hold: net [$net getName] renamed [$net getName]_net"

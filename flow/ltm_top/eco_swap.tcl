@@ -23,11 +23,12 @@
 #   written.
 source flow/ltm_top/corners.tcl
 set step $::env(LTM_TOP_SWAP_STEP)
-set spef $build/spef/5_3_eco.spef
+# the slew stage's route (eco_slew.tcl), which follows the ECO round's
+set spef $build/spef/5_3_slew.spef
 set setup_table $build/reports/eco_swap_setup.tsv
 switch -- $step {
   setup {
-    load_slow_fast $build/5_3_eco.odb
+    load_slow_fast $build/5_3_slew.odb
     proc apply_spef {spef} {
       read_spef -corner slow $spef
       read_spef -corner fast $spef

@@ -56,7 +56,7 @@ endef
 
 .PHONY: ltm_top ltm_top-synth ltm_top-floorplan ltm_top-tapcell ltm_top-pdn ltm_top-scan ltm_top-place \
   ltm_top-report ltm_top-route-estimate ltm_top-lanes ltm_top-stitch ltm_top-stitch-route-estimate \
-  ltm_top-cts ltm_top-grt ltm_top-route ltm_top-eco ltm_top-eco-swap ltm_top-eco-hold ltm_top-final ltm_top-gds ltm_top-summary \
+  ltm_top-cts ltm_top-grt ltm_top-route ltm_top-eco ltm_top-eco-slew ltm_top-eco-swap ltm_top-eco-hold ltm_top-final ltm_top-gds ltm_top-summary \
   ltm_top-views FORCE
 
 ltm_top: ltm_top-gds ltm_top-summary ltm_top-image ltm_top-views
@@ -72,6 +72,7 @@ ltm_top-cts: $(LTM_TOP_BUILD)/4_cts.odb
 ltm_top-grt: $(LTM_TOP_BUILD)/5_1_grt.odb
 ltm_top-route: $(LTM_TOP_BUILD)/5_2_route.odb
 ltm_top-eco: $(LTM_TOP_BUILD)/5_3_eco.odb
+ltm_top-eco-slew: $(LTM_TOP_BUILD)/5_3_slew.odb
 ltm_top-eco-swap: $(LTM_TOP_BUILD)/5_4_eco.odb
 ltm_top-eco-hold: $(LTM_TOP_BUILD)/5_5_eco.odb
 ltm_top-final: $(LTM_TOP_BUILD)/6_final.odb
@@ -133,9 +134,17 @@ $(LTM_TOP_BUILD)/5_3_eco.odb: $(LTM_TOP_BUILD)/stamps/5_3_eco
 	cmp $(LTM_TOP_PIPE_LEF) $(LTM_TOP_PIPE_FINAL_VIEWS)/ltm_pipe.lef
 	$(call ltm_top_final_stage,eco,5_3_eco)
 
-# The last round swaps thresholds alone on the ECO round's route, read on that route's own extraction; it
+# Slew repair on the ECO round's route, read on that route's own extraction; the changed nets are routed
+# incrementally.
+$(LTM_TOP_BUILD)/stamps/5_3_slew: $(LTM_TOP_BUILD)/5_3_eco.odb $(LTM_TOP_BUILD)/spef/5_3_eco.spef \
+    flow/ltm_top/eco_slew.tcl flow/ltm_top/eco_post.tcl flow/ltm_top/corners.tcl $(LTM_TOP_TIMING) $(LTM_TOP_FINAL_LIBS) FORCE
+	@$(LTM_TOP_STAMP)
+$(LTM_TOP_BUILD)/5_3_slew.odb: $(LTM_TOP_BUILD)/stamps/5_3_slew
+	$(call ltm_top_final_stage,eco_slew,5_3_slew)
+
+# The last round swaps thresholds alone on the slew stage's route, read on that route's own extraction; it
 # changes no wire. Three sessions: setup at both corners, hold at FF alone, a check of setup at SS alone.
-$(LTM_TOP_BUILD)/stamps/5_4_eco: $(LTM_TOP_BUILD)/5_3_eco.odb $(LTM_TOP_BUILD)/spef/5_3_eco.spef \
+$(LTM_TOP_BUILD)/stamps/5_4_eco: $(LTM_TOP_BUILD)/5_3_slew.odb $(LTM_TOP_BUILD)/spef/5_3_slew.spef \
     flow/ltm_top/eco_swap.tcl flow/ltm_top/corners.tcl $(LTM_TOP_TIMING) $(LTM_TOP_FINAL_LIBS) FORCE
 	@$(LTM_TOP_STAMP)
 $(LTM_TOP_BUILD)/5_4_eco.odb: $(LTM_TOP_BUILD)/stamps/5_4_eco
@@ -148,8 +157,8 @@ $(LTM_TOP_BUILD)/5_4_eco.odb: $(LTM_TOP_BUILD)/stamps/5_4_eco
 
 # Hold buffers on the routed database where the swaps leave hold misses, the global and detailed routes
 # taken incrementally; with no miss the database is written unchanged.
-$(LTM_TOP_BUILD)/stamps/5_5_eco: $(LTM_TOP_BUILD)/5_4_eco.odb $(LTM_TOP_BUILD)/spef/5_3_eco.spef \
-    flow/ltm_top/eco_hold.tcl flow/ltm_top/corners.tcl $(LTM_TOP_TIMING) $(LTM_TOP_FINAL_LIBS) FORCE
+$(LTM_TOP_BUILD)/stamps/5_5_eco: $(LTM_TOP_BUILD)/5_4_eco.odb $(LTM_TOP_BUILD)/spef/5_3_slew.spef \
+    flow/ltm_top/eco_hold.tcl flow/ltm_top/eco_post.tcl flow/ltm_top/corners.tcl $(LTM_TOP_TIMING) $(LTM_TOP_FINAL_LIBS) FORCE
 	@$(LTM_TOP_STAMP)
 $(LTM_TOP_BUILD)/5_5_eco.odb: $(LTM_TOP_BUILD)/stamps/5_5_eco
 	$(call ltm_top_final_stage,eco_hold,5_5_eco)
