@@ -114,14 +114,27 @@ if {[worst_slack -min] < 0} {
   error "eco_hold: shift-mode hold still missed in the stage's own view"
 }
 
-if {[dict size $placed] == 0} {
+# Nets with wire on M8 are routed again here, on their guides, which stop at M7, with M8 closed for the detailed
+# route (route_detailed). In the slew stage that closure had no effect (73 nets with M8 wire after the ECO round,
+# 155 after the slew stage's route, run top-slew-2): that session had run pin_access ahead of its global route,
+# with M8 in the layer range and before the obstruction was made, and its detailed route took its layers and
+# obstructions from that. This session runs no pin_access.
+set high_nets [nets_on M8]
+foreach net $high_nets {
+  unroute $net
+}
+puts "eco_hold: [llength $high_nets] nets with wire on M8 unrouted"
+
+if {[dict size $placed] == 0 && [llength $high_nets] == 0} {
   filler_placement -prefix FILL_ $fill
   global_connect
 } else {
-  legalize_changed eco_hold [dict keys $placed]
-  # the nets whose pins the buffers changed
-  set unrouted [unroute_cells [dict keys $placed]]
-  puts "eco_hold: $unrouted nets unrouted"
+  if {[dict size $placed] > 0} {
+    legalize_changed eco_hold [dict keys $placed]
+    # the nets whose pins the buffers changed
+    set unrouted [unroute_cells [dict keys $placed]]
+    puts "eco_hold: $unrouted nets unrouted"
+  }
   global_route -end_incremental -congestion_report_file $reports/eco_hold_congestion.rpt
   filler_placement -prefix FILL_ $fill
   global_connect

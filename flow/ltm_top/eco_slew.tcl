@@ -4,9 +4,9 @@
 # 1,764 pins over the 80 ps limit at SS (worst 219.9 ps), 712 of them in the spine among the staging memories,
 # where the wires that cross the memory row run long on M6. Here repair_design reads the ECO route's own
 # extraction, buffers and resizes on the nets that the route left over the limit (new nets estimated from their
-# placement, with a margin), only the new and resized cells move in the legalization, and the global and
-# detailed routers take the changed nets incrementally over the routed wires. Setup and hold are left to the
-# swaps and the hold buffers after this stage, which read this stage's route.
+# placement, with a margin), only the new and resized cells move in the legalization, the global router routes
+# the whole top again for the guides, and the detailed router routes the changed nets over the wires that stay.
+# Setup and hold are left to the swaps and the hold buffers after this stage, which read this stage's route.
 source flow/ltm_top/corners.tcl
 source flow/ltm_top/eco_post.tcl
 load_slow_fast $build/5_3_eco.odb
@@ -30,12 +30,8 @@ proc report_slacks {label} {
   puts [format "eco_slew: %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $label \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
-# the incremental global route follows the edits from here on
 route_layers
 remove_fillers
-global_route -start_incremental
-# the routed wires read after the incremental route has started: ahead of the first buffer, a read before it
-# stopped insert_buffer on an inconsistent parasitics state (EST-0104) in the hold stage
 read_built_constraints [list apply_spef $spef]
 report_slacks "before"
 report_check_types -max_slew -max_capacitance
@@ -98,7 +94,14 @@ foreach net $high_nets {
 }
 puts "eco_slew: [llength $high_nets] nets with wire on M8 unrouted"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_slew_congestion.rpt -verbose
+# The guides come from a global route of the whole top, as the ECO round's (60 overflow passes); the detailed
+# router then routes only the nets without wire and keeps the others. The incremental global route, which the
+# hold stage uses for a few dozen nets, was still in its maze routing, on one thread, after 10 minutes on this
+# stage's 2,412 nets (run top-slew-1, stopped) and after 50 minutes on a trial on run top-knots-1's ECO database
+# (scratch run top-slew-trial-1, stopped); why it takes so long was not found.
+pin_access
+global_route -congestion_iterations 60 -congestion_report_file $reports/eco_slew_congestion.rpt -allow_congestion \
+  -verbose
 filler_placement -prefix FILL_ $fill
 global_connect
 check_placement -verbose
