@@ -929,3 +929,73 @@ A dash is a figure that the stage does not give.
      - -
      - -
      - ltm_top/14_knots_and_ports.rst
+   * - top-eco-grt60-1
+     - ltm_top
+     - scratch: the ECO round's global route alone, with 60 overflow passes, on run top-knots-1's ECO database before its detailed route (``5_3_eco_guides.odb``), 8 threads: no overflow after 25 passes, 905,382 um of wire (against 197 overflow and 912,972 um with 20 passes)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ltm_top/15_overflow_slew_m8.rst
+   * - top-slew-trial-1
+     - ltm_top
+     - scratch: the first slew stage on run top-knots-1's ECO database, 6 threads: 1,742 violations found, 1,115 buffers, 557 resizes, 1,841 nets unrouted; stopped after 50 minutes in the incremental global route
+     - -64.9 (estimate)
+     - -200.0
+     - -19.1
+     - -
+     - -
+     - -
+     - ltm_top/15_overflow_slew_m8.rst
+   * - top-slew-trial-2
+     - ltm_top
+     - scratch: the slew stage of commit 4ad4b3b on run top-knots-1's ECO database, stopped by a wrapper before its global route: the same repair; 37 nets with M8 wire besides the 1,841 unrouted; the M8 obstruction made and taken off
+     - -64.9 (estimate)
+     - -200.0
+     - -19.1
+     - -
+     - -
+     - -
+     - ltm_top/15_overflow_slew_m8.rst
+   * - top-slew-1
+     - ltm_top
+     - the ECO round again with 60 overflow passes on run top-knots-1's route (main checkout, 8 threads, commit 4ad4b3b): no overflow, detailed route 0 violations, 73 nets with M8 wire; then the slew stage: 1,000 buffers and 487 resizes, setup -72.8 to -33.8 ps on the estimate; stopped after 10 minutes in the incremental global route of 2,412 nets
+     - -72.8 (ECO route)
+     - -288.8
+     - -19.1
+     - 0 in the ECO round's global route
+     - -
+     - -
+     - ltm_top/15_overflow_slew_m8.rst
+   * - top-slew-2
+     - ltm_top
+     - the slew stage with a global route of the unrouted nets (commit 6b8b69c) after run top-slew-1's ECO round, then swaps, the hold stage with every M8 net routed again with M8 closed, final database, GDS and views: slew stage 0 violations, 155 nets on M8 after it, flow's count 1,096 slew pins at SS; swaps to +3.6 ps; hold stage 14 buffers, 0 violations, no wire on M8
+     - +3.0 (SS, flow's summary)
+     - 0
+     - +6.5 at FF (flow's summary)
+     - 0 in the ECO round's and the slew stage's global routes
+     - -
+     - 8,917
+     - ltm_top/15_overflow_slew_m8.rst
+   * - top-slew-2-signoff
+     - ltm_top
+     - whole ``signoff run signoff/ltm_top.toml --record -j 8`` (signoff 1.6d) on run top-slew-2's build folder: SIGNOFF FAIL (23 passed; failed: routing, drc; open: ir, lvs, clocks, electrical), routing and drc failing only on their stale pending rows for M8 (no net on M8; no DRC marker on 327 of 1,634 windows); slew 1,097 pins at SS, port skew 59.2 ps
+     - +3.0 (SS), +141.8 (TT), +199.6 (FF)
+     - 0
+     - +6.5 at FF in both modes
+     - -
+     - clean (327 of 1,634 windows)
+     - 8,917
+     - ltm_top/15_overflow_slew_m8.rst
+   * - top-slew-2-resign
+     - ltm_top
+     - ``signoff run --only routing,clocks,electrical`` (signoff 1.6d, own ``--out``) on run top-slew-2's build folder with the M8 rows removed from ``signoff/pending``: routing PASS (6 of 6); clocks and electrical open, every miss under its row; SIGNOFF PARTIAL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ltm_top/15_overflow_slew_m8.rst
